@@ -7,6 +7,10 @@ from reciprocal import SEED_TABLE, reciprocal
 
 MAX_COUNT = 32
 
+# position grid, 2^-8 steps below 2^15
+GRID_BITS = 8
+GRID_LIMIT = 1 << 15
+
 Triangle = namedtuple("Triangle", "count vertices")
 Constants = namedtuple("Constants", "x0 y0 q ea1 ea2 eb1 eb2 degenerate")
 Record = namedtuple("Record", "count degenerate plane_q planes")
@@ -83,12 +87,23 @@ def parse_stream(beats):
     return triangles, errors
 
 
-def triangle_constants(vertices, table=SEED_TABLE):
-    x = [words[0] for words in vertices]
-    y = [words[1] for words in vertices]
-    q = [words[2] for words in vertices]
+def grid_word(word):
+    if exponent_field(word) == 255:
+        return False
+    steps = to_fraction(word) * (1 << GRID_BITS)
+    return steps.denominator == 1 and abs(steps) < GRID_LIMIT << GRID_BITS
 
-    # edges and compensated doubled area
+
+def on_grid(x, y):
+    """Whether a position lies on the grid, where every edge delta is exact.
+
+    Denormals read as zero and so count as on the grid.
+    """
+    return grid_word(x) and grid_word(y)
+
+
+def doubled_area(x, y):
+    """Edge deltas (dx1, dy1, dx2, dy2) and the compensated doubled area."""
     dx1 = subtract(x[1], x[0])
     dy1 = subtract(y[1], y[0])
     dx2 = subtract(x[2], x[0])
@@ -96,7 +111,15 @@ def triangle_constants(vertices, table=SEED_TABLE):
     w = multiply(dx2, dy1)
     e = fma(negate(dx2), dy1, w)
     f = fma(dx1, dy2, negate(w))
-    d = add(f, e)
+    return (dx1, dy1, dx2, dy2), add(f, e)
+
+
+def triangle_constants(vertices, table=SEED_TABLE):
+    x = [words[0] for words in vertices]
+    y = [words[1] for words in vertices]
+    q = [words[2] for words in vertices]
+
+    (dx1, dy1, dx2, dy2), d = doubled_area(x, y)
     if exponent_field(d) == 0 or exponent_field(d) >= 253:
         return Constants(x[0], y[0], q, 0, 0, 0, 0, True)
 

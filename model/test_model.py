@@ -9,10 +9,12 @@ from fractions import Fraction
 import check_recip
 import gen_cases
 import plane_setup_model as model
-from fp32 import ONE, fma, from_float, multiply, negate, round_fraction, subtract, to_fraction
+from fp32 import (NEGATIVE_ZERO, ONE, exponent_field, fma, from_float, multiply, negate, round_fraction, subtract,
+                  to_fraction)
 from reciprocal import reciprocal
 
 TOLERANCE = Fraction(1, 1 << 17)
+GRID_EDGE = (model.GRID_LIMIT << model.GRID_BITS) - 1
 
 
 def well_formed(rng, count):
@@ -77,7 +79,7 @@ def check_degenerate_rules():
     beats = gen_cases.degenerate(rng)
     triangles, errors = model.parse_stream(beats)
     records, _ = model.run_stream(beats)
-    expected = [True, False, True, True, False, True, True, True, True, False]
+    expected = [True, False, True, True, False, True, True, True, True, False] + [True] * 5
     failures = []
     if [record.degenerate for record in records] != expected or errors:
         failures.append("degenerate flags %s" % [record.degenerate for record in records])
@@ -89,6 +91,136 @@ def check_degenerate_rules():
     residues = [naive_area(triangles[i].vertices) for i in (0, 2)]
     if [abs(to_fraction(residue)) for residue in residues] != [Fraction(11, 256), Fraction(767, 32768)]:
         failures.append("plain product differences %s" % residues)
+    return failures
+
+
+def grid_word(steps, rng):
+    if steps == 0:
+        return rng.choice([0, NEGATIVE_ZERO])
+    return round_fraction(Fraction(steps, 1 << model.GRID_BITS))
+
+
+def grid_triangle(steps, rng):
+    """Positions in whole grid steps as x and y words, one list per vertex."""
+    return [[grid_word(x, rng), grid_word(y, rng)] for x, y in steps]
+
+
+def step_range(origin, direction):
+    """Multiples t of direction that keep origin + t * direction on the grid."""
+    if direction == 0:
+        return -GRID_EDGE, GRID_EDGE
+    low, high = -GRID_EDGE - origin, GRID_EDGE - origin
+    if direction < 0:
+        low, high = -high, -low
+        direction = -direction
+    return -(-low // direction), high // direction
+
+
+def collinear_steps(rng):
+    """Three points in grid steps on one line, with deltas of any size and origins out to the corners."""
+    if rng.random() < 0.3:
+        origin = [rng.choice([-1, 1]) * (GRID_EDGE - rng.randrange(8)) for _ in range(2)]
+    else:
+        origin = [rng.randint(-GRID_EDGE, GRID_EDGE) for _ in range(2)]
+
+    # mostly a direction with room for three distinct points
+    while True:
+        direction = [rng.choice([-1, 1]) * rng.getrandbits(rng.randint(1, 24)) for _ in range(2)]
+        if rng.random() < 0.1:
+            direction[rng.randrange(2)] = 0
+        low, high = -GRID_EDGE, GRID_EDGE
+        for axis in range(2):
+            axis_low, axis_high = step_range(origin[axis], direction[axis])
+            low, high = max(low, axis_low), min(high, axis_high)
+        if high - low >= 2 or rng.random() < 0.1:
+            break
+
+    # ends of the range for the longest deltas, now and then zero for a coincident pair
+    multiples = rng.sample([low, high, rng.randint(low, high), rng.randint(low, high)], 2)
+    if rng.random() < 0.1:
+        multiples[0] = 0
+    points = [tuple(origin)] + [(origin[0] + t * direction[0], origin[1] + t * direction[1]) for t in multiples]
+    rng.shuffle(points)
+    return points
+
+
+def exact_area(steps):
+    (x0, y0), (x1, y1), (x2, y2) = steps
+    return (x1 - x0) * (y2 - y0) - (x2 - x0) * (y1 - y0)
+
+
+def check_grid_collinear():
+    """Exactly collinear positions on the grid give 2a of exactly zero and a degenerate triangle."""
+    rng = random.Random(23)
+    failures = []
+    residues = 0
+    for _ in range(5000):
+        steps = collinear_steps(rng)
+        positions = grid_triangle(steps, rng)
+        vertices = [words + [ONE] for words in positions]
+        _, area = model.doubled_area([words[0] for words in positions], [words[1] for words in positions])
+        if exact_area(steps) != 0 or not all(model.on_grid(*words) for words in positions):
+            failures.append("bad collinear triangle %s" % (steps,))
+        elif area & 0x7FFFFFFF or not model.triangle_constants(vertices).degenerate:
+            failures.append("collinear %s: 2a %08X" % (steps, area))
+        residues += bool(naive_area(vertices) & 0x7FFFFFFF)
+
+    # most draws must need the compensation
+    if residues < 2000:
+        failures.append("%d of 5000 collinear triangles leave a plain product residue" % residues)
+    return failures
+
+
+def check_grid_near_collinear():
+    """One step off a line, 2a keeps its sign and the edge terms stay finite, so only a zero area is degenerate."""
+    rng = random.Random(29)
+    cases = []
+    for _ in range(3000):
+        steps = collinear_steps(rng)
+        vertex, axis = rng.randrange(3), rng.randrange(2)
+        point = list(steps[vertex])
+        point[axis] += rng.choice([-1, 1])
+        if abs(point[axis]) <= GRID_EDGE:
+            steps[vertex] = tuple(point)
+            cases.append(steps)
+
+    # smallest area under the longest edges (a d - b c = 1), and the largest area
+    a, b = (1 << 24) - 3, (1 << 24) - 5
+    d = pow(a, -1, b)
+    c = (a * d - 1) // b
+    corner = -GRID_EDGE
+    cases.append([(corner, corner), (corner + a, corner + b), (corner + c, corner + d)])
+    cases.append([(corner, corner), (GRID_EDGE, corner), (corner, GRID_EDGE)])
+
+    failures = []
+    for steps in cases:
+        area = exact_area(steps)
+        if area == 0:
+            continue
+        positions = grid_triangle(steps, rng)
+        _, word = model.doubled_area([words[0] for words in positions], [words[1] for words in positions])
+        constants = model.triangle_constants([words + [ONE] for words in positions])
+        found = to_fraction(word)
+        if (found < 0) != (area < 0) or not Fraction(1, 1 << 16) <= abs(found) <= 2 ** 33 or constants.degenerate:
+            failures.append("%s: exact 2a %d steps, found %s" % (steps, area, float(found)))
+        terms = (constants.ea1, constants.ea2, constants.eb1, constants.eb2)
+        if max(exponent_field(term) for term in terms) > 127 + 32:
+            failures.append("%s: edge term at 2^33 or above" % (steps,))
+    return failures
+
+
+def check_off_grid_collinear():
+    """Off the grid the deltas round, so collinear vertices can leave a tiny area and a normal triangle."""
+    positions = [[round_fraction(Fraction(1, 1 << 24)), round_fraction(Fraction(3, 1 << 24))],
+                 [from_float(1.0), from_float(3.0)], [from_float(2.0), from_float(6.0)]]
+    _, area = model.doubled_area([words[0] for words in positions], [words[1] for words in positions])
+    constants = model.triangle_constants([words + [ONE] for words in positions])
+    failures = []
+    if model.on_grid(*positions[0]):
+        failures.append("(2^-24, 3 * 2^-24) taken as on the grid")
+    if to_fraction(area) != Fraction(1, 1 << 23) or constants.degenerate:
+        failures.append("2a %s, degenerate %s, expected 2^-23 and a normal triangle" % (to_fraction(area),
+                                                                                    constants.degenerate))
     return failures
 
 
@@ -143,8 +275,8 @@ def check_reciprocal_samples():
     return failures
 
 
-CHECKS = [check_planes_at_vertices, check_first_plane_steps, check_degenerate_rules, check_format_errors,
-          check_span, check_reciprocal_samples]
+CHECKS = [check_planes_at_vertices, check_first_plane_steps, check_degenerate_rules, check_grid_collinear,
+          check_grid_near_collinear, check_off_grid_collinear, check_format_errors, check_span, check_reciprocal_samples]
 
 
 def plain_reciprocal(d, table=None):
