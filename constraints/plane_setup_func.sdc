@@ -30,7 +30,7 @@ set_load 10 [all_outputs]
 
 # Core clock: vertex stream, west edge
 set core_clock [at_mean_arrival clk]
-set vertex_inputs [get_ports {vtx_valid vtx_data[*] vtx_last}]
+set vertex_inputs [get_ports {vtx_valid vtx_data[*] vtx_last vtx_first}]
 set_input_delay {*}$core_clock -max 410 $vertex_inputs
 set_input_delay {*}$core_clock -min 0 $vertex_inputs
 set_output_delay {*}$core_clock -max 410 [get_ports vtx_ready]

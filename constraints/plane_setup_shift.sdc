@@ -38,7 +38,7 @@ set_output_delay {*}$core_clock -max 2000 $core_scan_out
 set_output_delay {*}$core_clock -min 0 $core_scan_out
 
 # Core clock: functional ports, held or ignored by the tester while shifting
-set core_inputs [get_ports {vtx_valid vtx_data[*] vtx_last ip*_req_valid ip*_req_tag[*] ip*_req_attr[*] ip*_plane_ready ip_tri_ready ip_release_valid ip_release_tag[*]}]
+set core_inputs [get_ports {vtx_valid vtx_data[*] vtx_last vtx_first ip*_req_valid ip*_req_tag[*] ip*_req_attr[*] ip*_plane_ready ip_tri_ready ip_release_valid ip_release_tag[*]}]
 set core_outputs [get_ports {vtx_ready ip*_req_ready ip*_plane_valid ip*_plane_data[*] ip*_plane_tag[*] ip_tri_valid ip_tri_tag[*] ip_tri_count[*] ip_tri_degenerate ip_tri_plane[*] ip_release_ready}]
 set_input_delay {*}$core_clock -max 2000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs

@@ -95,3 +95,69 @@ the fix that the design carries and the test or run that covers it. Runs named
      - medium
      - Outline and LANES set from the first synthesis.
      - Cell counts per module in ``runs/``, utilization at the first placement
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave six more cases. Each was run
+as a directed test on the design. Five held for the plan as written, and one (S5) does not
+apply to the read-out order that the design uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Gates that close with no triangle in flight block the synchronous resets of the
+       lanes, FIFOs and counters, and an illegal request right after reset is neither
+       counted nor answered.
+     - high
+     - Already in the design. The lane gate is open during the core reset, the counter
+       gate opens on reset and on every error event, and the FIFO control registers run on
+       the free clock. Only data registers sit behind activity gates.
+     - ``test=errors`` (a request to a free tag in the first ready cycle after power-up
+       and after a core reset), the four-state check
+   * - S2
+     - A released tag that still has queued reads counts as announced, so a later request
+       to it can return the next triangle's plane.
+     - high
+     - Already in the design. A release moves the tag to DRAINING, where requests and
+       releases are errors. A request and a release of its tag in one cycle make the
+       request illegal.
+     - ``test=tag_reuse`` (request and second release while draining, same-cycle request
+       and release)
+   * - S3
+     - After a core reset alone, the tail of a triangle that the source keeps sending is
+       parsed as a new triangle when its first beat happens to read as a matching count.
+     - high
+     - ``vtx_first`` marks the header. A header without it, or a body beat with it, drops
+       the triangle as a format error, so the tail is always discarded.
+     - ``test=core_reset`` (tails of 7 and 10 beats that match a count, flag errors)
+   * - S4
+     - A core reset shorter than an hclk period is missed by the register block, and the
+       core runs on defaults while CONTROL reads the programmed value.
+     - high
+     - Already in the design. The core reset sets a level flag that only an applied copy
+       clears, the hclk side resends while it is set, and ``vtx_ready`` stays low until a
+       copy is applied.
+     - ``test=config`` (1 ns and 50-cycle resets with enable low)
+   * - S5
+     - With the vertex positions last in stream order, the constants of T+1 reach the lanes
+       about 30 cycles after they finish T.
+     - none
+     - None needed. The read-out is pair-major, so the three positions come in its first
+       three beats, and it starts when the lanes start T.
+     - ``test=workload``: 88.00 cycles a triangle at LANES = 4, 117.15 at 3
+   * - S6
+     - Exactly collinear vertices whose FP32 deltas round give a small nonzero doubled area
+       and are not flagged degenerate.
+     - medium
+     - Vertex positions are specified on a 1/256 pixel grid below 2^15, where every delta
+       is exact and the compensated area of collinear vertices is exactly zero.
+     - The model's self-test (5,000 collinear triangles on the grid), ``test=degenerate``,
+       the grid check on every stream beat, the off-grid example in ``test=special``

@@ -36,6 +36,7 @@ Port           Dir   Width  Description
 ``vtx_ready``  out   1      Beat accepted when both are high
 ``vtx_data``   in    64     Header or two vertex words
 ``vtx_last``   in    1      Last beat of the triangle
+``vtx_first``  in    1      First beat (header) of the triangle
 =============  ====  =====  =========================================================
 
 Plane ports (east edge, n = 0 to 3)
@@ -101,21 +102,31 @@ scalar count N in ``vtx_data[5:0]``; the other bits are ignored. Each vertex hol
 x, y, q (the vertex 1/w) and the scalars s0 to s(N-1), all FP32, packed two words a beat
 with the lower word in bits 31:0. A vertex takes P = ceil((3 + N) / 2) beats, and when
 3 + N is odd the upper half of its last beat is ignored. The triangle is 1 + 3P beats long
-(55 beats at N = 32), and ``vtx_last`` is high on its last beat.
+(55 beats at N = 32). ``vtx_first`` is high on its header and ``vtx_last`` on its last
+beat.
 
 For example, with N = 2 a vertex is x, y, q, s0, s1 in three beats:
 {y, x}, {s0, q} and {unused, s1}.
 
+Vertex positions are expected on a grid of 1/256 pixel, which means that x and y are
+multiples of 2^-8 with a magnitude below 2^15 (32,768 pixels). Zeros and denormals, which
+read as zero, are on the grid. There, coincident or exactly collinear vertices always give a
+degenerate record. Off the grid the unit computes as usual, but exactly collinear vertices
+may leave a tiny nonzero doubled area and are then not flagged degenerate.
+
 A triangle is dropped and counted in FORMAT_ERRORS when
 
 * N is 0 or above 32,
+* ``vtx_first`` is low on the header or high on a later beat,
 * ``vtx_last`` comes on the header or before the expected last beat, or
 * ``vtx_last`` is low on the expected last beat. Beats are then discarded up to and
   including the next beat with ``vtx_last``.
 
-The beat after a beat with ``vtx_last`` is always taken as a header. A dropped triangle
-gives no record. Note that the count check happens at the header, so a bad count is
-dropped together with the beats that follow it up to ``vtx_last``.
+The beat after a beat with ``vtx_last`` is always taken as a header, and so is the first
+beat after a reset. A dropped triangle gives no record. Note that the count and
+``vtx_first`` checks happen at the header, so a bad header is dropped together with the
+beats that follow it up to ``vtx_last``. A later beat with ``vtx_first`` does not start a
+new triangle, and its triangle is dropped at ``vtx_last``.
 
 Arithmetic
 ----------
@@ -245,6 +256,12 @@ Resets
 A core reset alone empties the staging macros, the lanes, the record queue and the port
 FIFOs, returns every tag to FREE and clears the counters. The register block keeps CONTROL
 and sends it again when the core leaves reset.
+
+A triangle that the source was sending when ``rst_n`` was asserted is lost. If the source
+goes on with the rest of it after the reset, the first of those beats is taken as a header
+without ``vtx_first``, so the rest is dropped up to its ``vtx_last`` and counted as one
+format error. For example, the last 7 beats of a 32-scalar triangle, the first of them
+reading as N = 1, would otherwise pass as a whole triangle.
 
 A fabric reset alone returns CONTROL to its default and clears the shadows of the counters,
 which are refreshed from the core afterwards. The default configuration is sent to the core

@@ -38,10 +38,20 @@ With vertex positions (x_i, y_i), the triangle constants are
 * r = 1 / 2a, from the seed table and one Newton step below,
 * ea1 = dy2 r, ea2 = -dy1 r, eb1 = -dx2 r and eb2 = dx1 r.
 
-The compensated form is exactly zero for coincident or exactly collinear vertices. A plain
-product difference leaves a rounding residue there. For example, v0 = (100.5, 37.25) with
+The compensated form is exactly zero for coincident or exactly collinear vertices on the
+position grid of the interface document (multiples of 2^-8 below 2^15). A plain product
+difference leaves a rounding residue there. For example, v0 = (100.5, 37.25) with
 v1 = v2 = (2149.5390625, 1085.75) gives 2a = -0.04296875 from fma(dx1, dy2, -dx2 dy1), and
 exactly zero in the compensated form.
+
+In units of 2^-8 a grid position is an integer below 2^23, so every delta is an integer
+below 2^24 and exact in FP32. The rounding error of w is then a representable multiple of
+2^-16, so e is exact, f is exactly -e when dx1 dy2 = dx2 dy1, and 2a = f + e = 0. Every other
+grid triangle gives a magnitude of 2a between 2^-16 and 2^33, which keeps the reciprocal and
+the edge terms (below 2^33) finite. On the grid, a triangle is therefore degenerate exactly
+when its vertices are collinear. Off the grid the deltas themselves round. The vertices
+(2^-24, 3 x 2^-24), (1, 3) and (2, 6) lie on y = 3x, but dx1 = 1 - 2^-24 and dy1 = 3 - 2^-22
+leave 2a = 2^-23 and edge terms near 5e7, and the triangle is not flagged degenerate.
 
 Per scalar a lane then runs the eleven operations of the interface document: three
 products by q_i, two deltas, two operations each for A and B, and two for C. With d1 and d2
@@ -77,8 +87,9 @@ errors and their answers are:
 ======================================  ===============================  ==================
 Error                                   Answer                           Counter
 ======================================  ===============================  ==================
-Count 0 or above 32, or ``vtx_last``    Triangle dropped, no record      FORMAT_ERRORS
-off the expected beat
+Count 0 or above 32, ``vtx_last`` off   Triangle dropped, no record      FORMAT_ERRORS
+the expected beat, or ``vtx_first``
+off the header
 Request to a tag that is not            All-zero plane with the          REQUEST_ERRORS
 ANNOUNCED, or index at or above count   request's tag
 Release of a tag that is not ANNOUNCED  Ignored                          RELEASE_ERRORS

@@ -163,7 +163,7 @@ proc place_edge_pins {names edge layer low high} {
 # Vertex stream, core clock and reset on the west edge of the middle band
 lassign [dict get $bands middle] bottom top
 set data [port_bits vtx_data]
-set west [concat [ports {vtx_valid vtx_ready vtx_last}] [lrange $data 0 31] [ports {rst_n clk}] \
+set west [concat [ports {vtx_valid vtx_ready vtx_last vtx_first}] [lrange $data 0 31] [ports {rst_n clk}] \
     [lrange $data 32 end]]
 place_edge_pins $west west M4 [expr {$bottom + 2}] [expr {$top - 2}]
 

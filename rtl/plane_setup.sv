@@ -14,6 +14,7 @@ module plane_setup #(
   output logic        vtx_ready,
   input  logic [63:0] vtx_data,
   input  logic        vtx_last,
+  input  logic        vtx_first,
 
   input  logic        ip0_req_valid,
   output logic        ip0_req_ready,
@@ -184,6 +185,7 @@ module plane_setup #(
     .vtx_ready          (stage_ready),
     .vtx_data           (vtx_data),
     .vtx_last           (vtx_last),
+    .vtx_first          (vtx_first),
     .cfg_update         (cfg_update),
     .cfg_enable         (cfg_enable),
     .cfg_tag_limit      (cfg_tag_limit),

@@ -13,6 +13,7 @@ module vertex_stage (
   output logic        vtx_ready,
   input  logic [63:0] vtx_data,
   input  logic        vtx_last,
+  input  logic        vtx_first,
   input  logic        cfg_update,
   input  logic        cfg_enable,
   input  logic [5:0]  cfg_tag_limit,
@@ -40,9 +41,11 @@ module vertex_stage (
   logic        main_valid;
   logic [63:0] main_data;
   logic        main_last;
+  logic        main_first;
   logic        skid_valid;
   logic [63:0] skid_data;
   logic        skid_last;
+  logic        skid_first;
   logic        port_at_header;
   logic        main_clk;
   logic        skid_clk;
@@ -114,15 +117,17 @@ module vertex_stage (
   assign header_final_beat = {1'b0, header_pairs} + {header_pairs, 1'b0} - 6'd1;
 
   // Beat checks
+  // A header beat must carry vtx_first and a body beat must not. This is what drops the rest of a triangle
+  // that the source keeps sending after a core reset alone.
   logic final_reached;
   logic staged;
   logic header_error;
   logic body_error;
 
   assign final_reached = beat_index == final_beat;
-  assign staged = write_beat && final_reached && main_last;
-  assign header_error = take && parse_state == PARSE_HEADER && (main_last || !count_legal);
-  assign body_error = write_beat && (final_reached != main_last);
+  assign staged = write_beat && final_reached && main_last && !main_first;
+  assign header_error = take && parse_state == PARSE_HEADER && (main_last || !count_legal || !main_first);
+  assign body_error = write_beat && (final_reached != main_last || main_first);
 
   // Read-out step
   logic read_done;
@@ -183,11 +188,13 @@ module vertex_stage (
   always_ff @(posedge main_clk) begin
     main_data <= skid_valid ? skid_data : vtx_data;
     main_last <= skid_valid ? skid_last : vtx_last;
+    main_first <= skid_valid ? skid_first : vtx_first;
   end
 
   always_ff @(posedge skid_clk) begin
     skid_data <= vtx_data;
     skid_last <= vtx_last;
+    skid_first <= vtx_first;
   end
 
   // Parser
@@ -203,7 +210,7 @@ module vertex_stage (
           PARSE_HEADER: begin
             if (main_last) begin
               parse_state <= PARSE_HEADER;
-            end else if (count_legal) begin
+            end else if (count_legal && main_first) begin
               parse_state <= PARSE_BODY;
             end else begin
               parse_state <= PARSE_DISCARD;
@@ -212,7 +219,7 @@ module vertex_stage (
           PARSE_BODY: begin
             if (main_last) begin
               parse_state <= PARSE_HEADER;
-            end else if (final_reached) begin
+            end else if (final_reached || main_first) begin
               parse_state <= PARSE_DISCARD;
             end
           end

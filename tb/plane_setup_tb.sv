@@ -43,6 +43,7 @@ module plane_setup_tb;
   logic vtx_ready;
   logic [63:0] vtx_data;
   logic vtx_last;
+  logic vtx_first;
 
   // plane ports
   logic [PORTS-1:0] req_valid;
@@ -96,6 +97,7 @@ module plane_setup_tb;
     .vtx_ready(vtx_ready),
     .vtx_data(vtx_data),
     .vtx_last(vtx_last),
+    .vtx_first(vtx_first),
     .ip0_req_valid(req_valid[0]),
     .ip0_req_ready(req_ready[0]),
     .ip0_req_tag(req_tag[0]),
@@ -346,6 +348,7 @@ module plane_setup_tb;
     vtx_valid = 1'b0;
     vtx_data = 64'h0;
     vtx_last = 1'b0;
+    vtx_first = 1'b0;
     req_valid = '0;
     plane_ready = '0;
     tri_ready = 1'b0;

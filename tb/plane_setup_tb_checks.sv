@@ -132,3 +132,71 @@
       fail($sformatf("ahb_readyout %b ahb_resp %b (hresetn %b), expected 1 and 0", ahb_readyout, ahb_resp, hresetn));
     end
   end
+
+  // stream held off while a run watches it, also between clock edges and in reset
+  bit vtx_ready_held;
+
+  always @(posedge vtx_ready) begin
+    if (vtx_ready_held) begin
+      fail("vtx_ready rose while the stream must stay stopped");
+    end
+  end
+
+  // vertex positions on the 1/256 pixel grid
+  // Case-set beats with bit 67 set belong to a triangle that leaves the grid on purpose. The beat on the stream is
+  // the head of stream_queue, which moves only on a rising clk edge, so we take it on the falling edge.
+  int grid_beat = -1;
+
+  always @(negedge clk) begin
+    grid_beat = (vtx_valid && stream_queue.size() > 0) ? stream_queue[0] : -1;
+  end
+
+  // a multiple of 2^-8 below 2^15, denormals read as zero
+  function automatic bit grid_word(logic [31:0] word);
+    int exponent = int'(word[30:23]);
+    logic [23:0] significand = {1'b1, word[22:0]};
+    if (exponent == 0) begin
+      return 1'b1;
+    end
+    if (exponent < 119 || exponent > 141) begin
+      return 1'b0;
+    end
+    return (significand & ((24'd1 << (142 - exponent)) - 24'd1)) == 24'd0;
+  endfunction
+
+  // x and y open each vertex, as far as the triangle reaches; a triangle starts after a beat with vtx_last
+  function automatic bit position_beat(int beat);
+    int first = beat;
+    int count;
+    int pairs;
+    int offset;
+    while (first > 0 && !beat_memory[first - 1][64]) begin
+      first--;
+    end
+    count = int'(beat_memory[first][5:0]);
+    pairs = (count + 4) / 2;
+    offset = beat - first;
+    return count >= 1 && count <= 32 && offset >= 1 && offset <= 3 * pairs && (offset - 1) % pairs == 0;
+  endfunction
+
+  function automatic string beat_place(int beat);
+    for (int s = 0; s < set_count; s++) begin
+      if (beat >= set_beat_first[s] && beat < set_beat_first[s] + set_beats[s]) begin
+        return $sformatf("line %0d of %s_stream.hex", beat - set_beat_first[s] + 2, set_name[s]);
+      end
+    end
+    return "a copy past the case sets";
+  endfunction
+
+  always @(posedge clk) begin
+    if (checks_on && vtx_valid && vtx_ready) begin
+      if (grid_beat < 0 || grid_beat >= beat_total || beat_memory[grid_beat][64:0] !== {vtx_last, vtx_data}) begin
+        fail($sformatf("vertex beat %h accepted that is not the head of the stream queue", vtx_data));
+      end
+      else if (position_beat(grid_beat) && !beat_memory[grid_beat][67]
+               && !(grid_word(vtx_data[31:0]) && grid_word(vtx_data[63:32]))) begin
+        fail($sformatf("vertex position x %h y %h is off the 1/256 pixel grid and not marked (%s)",
+                       vtx_data[31:0], vtx_data[63:32], beat_place(grid_beat)));
+      end
+    end
+  end

@@ -313,3 +313,37 @@
     release_all_announced();
     wait_quiet(8000, what);
   endtask
+
+  // watch the first ready cycle and the first access of every core port
+  function automatic void watch_first_access();
+    for (int i = 0; i < PORTS + 2; i++) begin
+      first_ready_cycle[i] = 0;
+      first_access_cycle[i] = 0;
+    end
+    core_reset_watch = 1'b1;
+  endfunction
+
+  // an illegal request that waited through reset: taken in its port's first ready cycle, answered within the
+  // latency limit and counted once
+  task automatic expect_first_request(int port, string what);
+    int waited = 0;
+    while (first_access_cycle[port] == 0 && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    core_reset_watch = 1'b0;
+    if (first_access_cycle[port] == 0) begin
+      fail($sformatf("%s: port %0d took no request within 400 cycles", what, port));
+    end
+    else if (first_access_cycle[port] != first_ready_cycle[port]) begin
+      fail($sformatf("%s: port %0d ready in cycle %0d, request taken in cycle %0d", what, port,
+                     first_ready_cycle[port], first_access_cycle[port]));
+    end
+    latency_check = 1'b1;
+    wait_planes(20, what);
+    latency_check = 1'b0;
+    note($sformatf("%s: port %0d request taken in its first ready cycle %0d, zero plane within %0d cycles", what, port,
+                   first_access_cycle[port], max_latency));
+    repeat (60) @(posedge hclk);
+    expect_register(ADDRESS_REQUEST_ERRORS, 32'hFFFF_FFFF, 32'd1, {what, ", REQUEST_ERRORS"});
+  endtask

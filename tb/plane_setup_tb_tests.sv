@@ -247,6 +247,59 @@
       end
     end
     test_mode = 1'b0;
+
+    // rest of a triangle cut by a core reset
+    // The source sends the head of a 32-scalar triangle, rst_n pulses, and the source goes on with the rest. Its
+    // first beat is made to read as a header of count 1 with exactly 7 beats left, then of count 2 with 10 beats
+    // left, so that only the missing vtx_first tells it from a whole triangle. No record may come for it.
+    wait_quiet(20000, "core_reset, before the cut triangles");
+    for (int cut = 0; cut < 2; cut++) begin
+      int copy;
+      int rest;
+      int waited;
+      copy = copy_unit(set, 10 + cut);
+      rest = (cut == 0) ? 7 : 10;
+      if (unit_beats[set_unit_first[set] + 10 + cut] != 55) begin
+        fail("core_reset: the cut triangle is not 55 beats long");
+      end
+      beat_memory[copy + 55 - rest][5:0] = (cut == 0) ? 6'd1 : 6'd2;
+      @(negedge clk);
+      push_beats(copy, 55 - rest);
+      for (waited = 0; waited < 2000 && (stream_queue.size() > 0 || vtx_valid); waited++) begin
+        @(negedge clk);
+      end
+      if (waited >= 2000) begin
+        fail("core_reset: the head of the cut triangle was not taken");
+      end
+      wait_cycles(3);
+      core_reset_assert();
+      wait_cycles(2);
+      stream_at_boundary = 1'b0;
+      unit_position = 55 - rest;
+      push_beats(copy + 55 - rest, rest);
+      push_units(set, 12 + cut, 1);
+      expected_format_errors++;
+      wait_cycles(3);
+      core_reset_release();
+      wait_quiet(8000, $sformatf("core_reset, %0d beats of a cut triangle", rest));
+      check_counters($sformatf("core_reset, %0d beats of a cut triangle", rest));
+    end
+
+    // vtx_first missing on a header, and high on a body beat and on a last beat
+    for (int kind = 0; kind < 3; kind++) begin
+      int copy;
+      int flip;
+      copy = copy_unit(set, 14 + kind);
+      flip = (kind == 0) ? 0 : (kind == 1) ? 20 : 54;
+      @(negedge clk);
+      beat_first_flip[copy + flip] = 1'b1;
+      push_beats(copy, 55);
+      push_units(set, 17 + kind, 1);
+      expected_format_errors++;
+      wait_quiet(8000, $sformatf("core_reset, vtx_first flipped on beat %0d", flip));
+      check_counters($sformatf("core_reset, vtx_first flipped on beat %0d", flip));
+    end
+
     check_tag_limit(set, 30, 6, "core_reset, tag_limit after reset");
     check_idle_status("core_reset");
     check_counters("core_reset");
@@ -411,7 +464,29 @@
     load_set("errors", errors_set);
     load_set("mixed", mixed);
     load_set("degenerate", degenerate);
+
+    // illegal requests waiting through reset, at power-up and after a core reset
+    // Every tag is FREE, so tag 3 must come back as a zero plane and count once. Clock gates that opened only
+    // for traffic would leave the port FIFO and the counters without a clock through the reset here. The core
+    // reset comes while port 1 holds zero planes of tag 30 and REQUEST_ERRORS is at 7, so that a FIFO or counter
+    // that missed the reset shows up.
+    queue_request(3, 3, 0, 1'b0);
+    watch_first_access();
     start_up();
+    expect_first_request(3, "errors, request in the first cycle after power-up");
+    plane_hold[1] = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      queue_request(1, 30, i, 1'b0);
+    end
+    wait_cycles(30);
+    core_reset_assert();
+    wait_cycles(2);
+    plane_hold[1] = 1'b0;
+    queue_request(1, 3, 0, 1'b0);
+    watch_first_access();
+    wait_cycles(6);
+    core_reset_release();
+    expect_first_request(1, "errors, request in the first cycle after a core reset");
 
     // release of a free tag and a request to it
     @(negedge clk);
@@ -573,6 +648,10 @@
     int tag;
     int released;
     int waited;
+    int first;
+    int request_errors;
+    int release_errors;
+    int other;
     load_set("workload", set);
     request_policy = REQUEST_NONE;
     auto_release = 1'b0;
@@ -633,6 +712,86 @@
       end
       wait_planes(2000, "tag_reuse, planes of the new triangle");
     end
+
+    // a request and a second release after the release, while reads behind a stalled port keep the tag draining
+    // Port 0 holds four planes of the tag and two more requests that have not read their bank. The request on
+    // port 1 and the second release come after the release was accepted, so both are illegal.
+    tag = 7;
+    plane_hold[0] = 1'b1;
+    for (int k = 0; k < 6; k++) begin
+      queue_request(0, tag, k, 1'b1);
+    end
+    waited = 0;
+    while (request_queue[0].size() > 0 && waited < 40) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (request_queue[0].size() > 0) begin
+      fail($sformatf("tag_reuse: %0d of 6 requests taken behind the stalled port", 6 - request_queue[0].size()));
+    end
+    first = records_seen;
+    push_units(set, 2 * TAGS, 1);
+    wait_cycles(200);
+    if (records_seen != first) begin
+      fail("tag_reuse: a record came while every tag was announced");
+    end
+    request_errors = expected_request_errors;
+    release_errors = expected_release_errors;
+    released = releases_accepted;
+    queue_release(tag, 0);
+    wait_releases(released + 1, 200, "tag_reuse, release with reads queued");
+    @(negedge clk);
+    queue_request(1, tag, 0, 1'b0);
+    queue_release(tag, 0);
+    wait_releases(released + 2, 200, "tag_reuse, second release while draining");
+    waited = 0;
+    while (request_queue[1].size() + pending_queue[1].size() > 0 && waited < 40) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (request_queue[1].size() + pending_queue[1].size() > 0) begin
+      fail("tag_reuse: no plane on port 1 for the request after the release");
+    end
+    if (expected_request_errors != request_errors + 1 || expected_release_errors != release_errors + 1) begin
+      fail($sformatf("tag_reuse: the bench judged %0d requests and %0d releases illegal after the release, expected one each",
+                     expected_request_errors - request_errors, expected_release_errors - release_errors));
+    end
+    check_counters("tag_reuse, illegal accesses while draining");
+    if (records_seen != first) begin
+      fail($sformatf("tag_reuse: tag %0d taken again before its queued reads", tag));
+    end
+
+    // the queued reads return the old planes, then the waiting triangle takes the tag
+    plane_hold[0] = 1'b0;
+    wait_planes(1000, "tag_reuse, planes queued before the release");
+    wait_records(first + 1, 2000, "tag_reuse, triangle after the drain");
+    wait_cycles(2);
+    if (!tag_announced[tag] || tag_record[tag] != set_record_first[set] + ((2 * TAGS) % set_units[set])) begin
+      fail($sformatf("tag_reuse: the triangle after the drain did not get tag %0d", tag));
+    end
+    else begin
+      request_planes(tag, tag_count[tag], 0, REQUEST_SPREAD);
+    end
+    wait_planes(2000, "tag_reuse, planes after the drain");
+
+    // a request in the cycle that releases its tag is illegal
+    other = 20;
+    request_errors = expected_request_errors;
+    released = releases_accepted;
+    @(negedge clk);
+    queue_request(2, other, 0, 1'b0);
+    queue_release(other, 0);
+    @(negedge clk);
+    if (!(req_valid[2] && req_ready[2] && req_tag[2] == 5'(other) && release_valid && release_ready
+          && release_tag == 5'(other))) begin
+      fail("tag_reuse: the request and the release of one tag are not in the same cycle");
+    end
+    wait_releases(released + 1, 200, "tag_reuse, release with a request in its cycle");
+    wait_planes(200, "tag_reuse, request in the cycle of the release");
+    if (expected_request_errors != request_errors + 1) begin
+      fail("tag_reuse: the bench judged the request in the cycle of its release legal");
+    end
+    check_counters("tag_reuse, request in the cycle of the release");
     auto_release = 1'b1;
     request_policy = REQUEST_SPREAD;
     release_all_announced();
@@ -748,6 +907,61 @@
     end
     ahb_write_word(ADDRESS_CONTROL, CONTROL_DEFAULT);
     wait_quiet(20000, "config, enable high again");
+
+    // enable low kept across a 1 ns core reset and a 50-cycle one, with a header waiting
+    // At the 1,111 ps clock the 1 ns pulse falls just after a clk edge and ends before the next, so no clk edge
+    // sees rst_n low. Until the resent copy arrives, the core must not run on its reset values, which have enable
+    // high.
+    for (int pass = 0; pass < 2; pass++) begin
+      string what = (pass == 0) ? "config, 1 ns core reset with enable low" : "config, 50-cycle core reset with enable low";
+      ahb_write_word(ADDRESS_CONTROL, 32'h0000_2000);
+      wait_cycles(40);
+      push_units(set, 12 + pass, 1);
+      wait_cycles(20);
+      start = beats_accepted;
+      if (!vtx_valid || vtx_ready) begin
+        fail($sformatf("%s: no header waiting before the reset (vtx_valid %b vtx_ready %b)", what, vtx_valid, vtx_ready));
+      end
+      vtx_ready_held = 1'b1;
+      @(posedge clk);
+      if (pass == 0) begin
+        #0.05;
+        rst_n = 1'b0;
+        #1.0;
+        rst_n = 1'b1;
+      end
+      else begin
+        #(clk_high_ns * 0.37);
+        rst_n = 1'b0;
+        repeat (50) @(posedge clk);
+        #(clk_high_ns * 0.61);
+        rst_n = 1'b1;
+      end
+      note($sformatf("%s: rst_n released", what));
+
+      // counters cleared by the reset
+      expected_triangles = 0;
+      expected_degenerate = 0;
+      expected_format_errors = 0;
+      expected_request_errors = 0;
+      expected_release_errors = 0;
+
+      expect_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'h0000_2000, {what, ", CONTROL"});
+      check_idle_status(what);
+      wait_cycles(200);
+      vtx_ready_held = 1'b0;
+      if (beats_accepted != start || !vtx_valid) begin
+        fail($sformatf("%s: %0d beats taken, vtx_valid %b", what, beats_accepted - start, vtx_valid));
+      end
+
+      // enable high lets the waiting triangle through
+      ahb_write_word(ADDRESS_CONTROL, CONTROL_DEFAULT);
+      wait_quiet(4000, what);
+      check_counters(what);
+      if (expected_triangles != 1) begin
+        fail($sformatf("%s: %0d records after enable, expected 1", what, expected_triangles));
+      end
+    end
     check_idle_status("config");
     check_counters("config");
   endtask

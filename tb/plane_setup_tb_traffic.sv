@@ -1,5 +1,8 @@
 // Traffic drivers and scoreboard, included by plane_setup_tb
 
+  // vtx_first follows the previous beat's vtx_last, inverted on the beats marked here
+  bit beat_first_flip [MAX_BEATS];
+
   function automatic void clear_core_view();
     stream_queue.delete();
     record_queue.delete();
@@ -47,6 +50,28 @@
     requests_accepted = 0;
     releases_accepted = 0;
     max_latency = 0;
+  endfunction
+
+  // copy of one triangle of a set at the end of the beat memory, for triangles built by a test
+  function automatic int copy_unit(int set, int index);
+    int unit = set_unit_first[set] + index;
+    int first = beat_total;
+    if (index >= set_units[set] || beat_total + unit_beats[unit] > MAX_BEATS) begin
+      fail($sformatf("triangle %0d of case set %s cannot be copied", index, set_name[set]));
+      return 0;
+    end
+    for (int i = 0; i < unit_beats[unit]; i++) begin
+      beat_memory[first + i] = beat_memory[unit_beat_first[unit] + i];
+      beat_first_flip[first + i] = 1'b0;
+    end
+    beat_total += unit_beats[unit];
+    return first;
+  endfunction
+
+  function automatic void push_beats(int first, int count);
+    for (int i = first; i < first + count; i++) begin
+      stream_queue.push_back(i);
+    end
   endfunction
 
   function automatic int tags_announced();
@@ -308,6 +333,7 @@
       if (stream_queue.size() > 0 && !chance(vtx_gap_percent)) begin
         vtx_valid <= 1'b1;
         vtx_last <= beat_memory[stream_queue[0]][64];
+        vtx_first <= stream_at_boundary ^ beat_first_flip[stream_queue[0]];
         vtx_data <= beat_memory[stream_queue[0]][63:0];
       end
       else begin

@@ -15,6 +15,7 @@ module four_state_tb;
   logic vtx_ready;
   logic [63:0] vtx_data = '0;
   logic vtx_last = 1'b0;
+  logic vtx_first = 1'b0;
 
   logic [3:0] req_valid = '0;
   logic [3:0] req_ready;
@@ -47,7 +48,7 @@ module four_state_tb;
 
   plane_setup dut (
     .clk(clk), .rst_n(rst_n), .hclk(hclk), .hresetn(hresetn),
-    .vtx_valid(vtx_valid), .vtx_ready(vtx_ready), .vtx_data(vtx_data), .vtx_last(vtx_last),
+    .vtx_valid(vtx_valid), .vtx_ready(vtx_ready), .vtx_data(vtx_data), .vtx_last(vtx_last), .vtx_first(vtx_first),
     .ip0_req_valid(req_valid[0]), .ip0_req_ready(req_ready[0]), .ip0_req_tag(req_tag), .ip0_req_attr(req_attr),
     .ip0_plane_valid(plane_valid[0]), .ip0_plane_ready(plane_ready[0]), .ip0_plane_data(plane_data[0]),
     .ip0_plane_tag(plane_tag[0]),
@@ -129,6 +130,7 @@ module four_state_tb;
       vtx_valid = 1'b1;
       vtx_data = beats[i][63:0];
       vtx_last = beats[i][64];
+      vtx_first = (i == 0);
       @(posedge clk);
       while (vtx_ready !== 1'b1) begin
         @(posedge clk);
@@ -137,6 +139,7 @@ module four_state_tb;
     end
     vtx_valid = 1'b0;
     vtx_last = 1'b0;
+    vtx_first = 1'b0;
   endtask
 
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);

@@ -18,7 +18,7 @@ module scan_shift_tb;
 
   plane_setup dut (
     .clk(clk), .rst_n(1'b1), .hclk(hclk), .hresetn(1'b1),
-    .vtx_valid(1'b0), .vtx_ready(), .vtx_data(64'd0), .vtx_last(1'b0),
+    .vtx_valid(1'b0), .vtx_ready(), .vtx_data(64'd0), .vtx_last(1'b0), .vtx_first(1'b0),
     .ip0_req_valid(1'b0), .ip0_req_ready(), .ip0_req_tag(5'd0), .ip0_req_attr(5'd0),
     .ip0_plane_valid(), .ip0_plane_ready(1'b0), .ip0_plane_data(), .ip0_plane_tag(),
     .ip1_req_valid(1'b0), .ip1_req_ready(), .ip1_req_tag(5'd0), .ip1_req_attr(5'd0),

@@ -10,6 +10,7 @@ module vertex_stage_tb;
   logic        vtx_ready;
   logic [63:0] vtx_data;
   logic        vtx_last;
+  logic        vtx_first;
   logic        cfg_update;
   logic        cfg_enable;
   logic [5:0]  cfg_tag_limit;
@@ -115,8 +116,10 @@ module vertex_stage_tb;
   end
 
   // Stream driver
-  // A beat is presented at the falling edge and held until it is taken.
+  // A beat is presented at the falling edge and held until it is taken. vtx_first is high on the beat after
+  // one with vtx_last.
   bit holding;
+  bit at_header = 1'b1;
 
   always @(negedge clk) begin
     if (!holding) begin
@@ -124,12 +127,14 @@ module vertex_stage_tb;
         vtx_valid = 1'b1;
         vtx_data = stream[0][63:0];
         vtx_last = stream[0][64];
+        vtx_first = at_header;
       end else begin
         vtx_valid = 1'b0;
       end
     end
     holding = vtx_valid && !vtx_ready;
     if (vtx_valid && vtx_ready) begin
+      at_header = vtx_last;
       void'(stream.pop_front());
       accepted++;
     end
@@ -241,6 +246,7 @@ module vertex_stage_tb;
     vtx_valid = 1'b0;
     vtx_data = '0;
     vtx_last = 1'b0;
+    vtx_first = 1'b0;
     cfg_update = 1'b0;
     cfg_enable = 1'b0;
     cfg_tag_limit = '0;
