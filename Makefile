@@ -66,7 +66,7 @@ check-placed: $(PLACE_ODB)
 
 # Checks of every landing, through global placement
 ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage
 	$(MAKE) place PLACE_TIMING_DRIVEN=0
 	$(MAKE) check-placed PLACE_TIMING_DRIVEN=0
 	$(MAKE) early PLACE_TIMING_DRIVEN=0

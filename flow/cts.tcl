@@ -20,12 +20,13 @@ source $fastroute
 set_dont_use $flow_dont_use
 set block [ord::get_db_block]
 
-# The platform's clock wire estimate is 51 ohm/um, and the tree is routed on M5 and above at 19.
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4 to M7, mostly on M5
+# at 19 ohm/um.
 set_wire_rc -clock -layer M5
 
 # SRAM clock pins off the tree
-# The tree builder gives macros a tree of their own, which clocks them well ahead of the flops
-# and costs hold buffers on every SRAM input, so they join the register tree once it is built.
+# The tree builder would put the SRAMs on a macro tree of their own, balanced apart from the
+# flops, so they are taken off here and join the register tree once it is built.
 set sram_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -105,6 +106,10 @@ global_connect
 # Reading the SDC again gives the port delays the reference pins of the mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+
+# Scan paths share the functional tree, so the repairs here also see them: scan_en is set free,
+# and the hold repair then covers each chain's hops between clock branches.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 set file [open $out/cts.rpt w]

@@ -15,6 +15,10 @@ foreach corner {slow fast} {
 read_db build/route/plane_setup.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+
+# Scan paths share the functional tree, so the repairs here also see them: scan_en is set free,
+# and the hold repair then covers each chain's hops between clock branches.
+unset_case_analysis [get_ports scan_en]
 source $set_rc
 set_dont_use $flow_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -15,6 +15,10 @@ foreach corner {slow fast} {
 read_db build/cts/plane_setup.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+
+# Scan paths share the functional tree, so the repairs here also see them: scan_en is set free,
+# and the hold repair then covers each chain's hops between clock branches.
+unset_case_analysis [get_ports scan_en]
 source $set_rc
 set_dont_use $flow_dont_use
 set block [ord::get_db_block]
@@ -95,12 +99,16 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 analyze_power_grid -net VDD -corner slow
 insert_decap -target_cap $decap_target -cells $decap_cells -net VDD
 global_connect
+# The placer's view still lacks the decap cells after insert_decap, and filler placement would
+# overlap them (DPL-0033). check_placement reads the database again.
+check_placement -verbose
 
 # Detailed route
 set start [clock seconds]
 detailed_route -output_drc $out/drc.rpt \
     -droute_end_iter 64 -verbose 1
 set detailed_seconds [expr {[clock seconds] - $start}]
+write_db $out/detailed_route.odb
 
 # Fill
 # Filler cells carry only the rails, so they go in after routing.

@@ -15,7 +15,7 @@ export FUNC_SDC
 BACKEND_OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 BACKEND_TIME := /usr/bin/time -f "%C: %e s, %M kB"
 
-.PHONY: cts route eco finish gds views
+.PHONY: cts route eco finish gds views signoff
 
 cts: $(CTS_ODB)
 $(CTS_ODB): $(PLACE_ODB) $(FUNC_SDC) flow/cts.tcl flow/settings.tcl
@@ -57,3 +57,11 @@ views: $(FINAL_ODB) $(GDS) flow/views.tcl
 	done
 	cp $(GDS) $(VIEWS_DIR)/plane_setup.gds
 	ls -l $(VIEWS_DIR)
+
+# Every result from a clean checkout, then sign-off and the project's own checks; outside CI
+SIGNOFF_OUT := build/signoff/plane_setup
+signoff: views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff.log || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

@@ -5,8 +5,8 @@ CHECKS_DAMAGED := $(CHECKS_DIR)/damaged
 CHECKS_OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 CHECKS_TIME := /usr/bin/time -f "%e s"
 
-# The routed database once there is one, else the placed one
-CHECKS_DATABASE ?= $(firstword $(wildcard build/route/plane_setup.odb) build/place/plane_setup.odb)
+# The final database once there is one, else the placed one
+CHECKS_DATABASE ?= $(firstword $(wildcard build/final/plane_setup.odb) build/place/plane_setup.odb)
 CHECKS_NETLIST := $(CHECKS_DIR)/netlist/plane_setup.v
 CHECKS_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
 CHECKS_CHAINS := build/scan/chains.txt

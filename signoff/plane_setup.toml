@@ -4,7 +4,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/plane_setup.v"
-odb = "build/route/plane_setup.odb"
+odb = "build/final/plane_setup.odb"
 gds = "build/gds/plane_setup.gds"
 
 # Seven-layer stack written by the kit set-up
@@ -41,6 +41,16 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Power and IR drop
+# The SRAMs have no power view, so each gets the specification's estimate at one access a
+# cycle. The window is the workload's steady stream, between the figures that the bench prints.
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+macro_mw.fakeram_256x64 = 2.4
+macro_mw.fakeram7_256x32 = 1.5
+macro_mw.fakeram7_128x64 = 1.8
 
 # Modes
 [[mode]]
