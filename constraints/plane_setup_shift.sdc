@@ -46,9 +46,11 @@ set_output_delay {*}$core_clock -max 2000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # Core clock: reset
-# rst_n reaches every core register through the test-mode bypass, but it stays asynchronous,
-# so it keeps the same bound as in functional mode and no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n reaches every core register through the test-mode bypass, and the core outputs through
+# their valid and ready masks. It stays asynchronous and the tester holds it still while
+# shifting, so it gets half the shift period and no hold check. The output ports' 2 ns of
+# external delay come out of that bound.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Fabric clock: scan chain 7, which holds only the hclk registers

@@ -45,7 +45,9 @@ close $file
 
 if {$misses == 0} {
     # Nothing to repair, so the routed database passes through unchanged.
+    # The copy keeps the source's time in whole seconds, which make would take as out of date.
     file copy -force build/route/plane_setup.odb $out/plane_setup.odb
+    file mtime $out/plane_setup.odb [clock seconds]
     set file [open $out/eco.rpt a]
     puts $file "no setup or hold miss, database unchanged"
     close $file

@@ -77,3 +77,9 @@ foreach corner {slow fast} {
 }
 puts $file "instances: [llength [$block getInsts]], nets: [llength [$block getNets]]"
 close $file
+
+# Picture of the routed design
+# Qt needs no display with the offscreen platform.
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Misc/Instances/Names false} $out/plane_setup.png

@@ -77,7 +77,7 @@ four-state-damaged:
 
 # SLVT share
 slvt-share:
-	$(CHECKS_OPENROAD) scripts/slvt_share.tcl | grep -E "^(PASS|FAIL)" | tee $(CHECKS_DIR)/slvt_share.log
+	CHECK_INPUT=$(CHECKS_DATABASE) $(CHECKS_OPENROAD) scripts/slvt_share.tcl | grep -E "^(PASS|FAIL)" | tee $(CHECKS_DIR)/slvt_share.log
 	grep -q "^PASS" $(CHECKS_DIR)/slvt_share.log
 
 # The synthesized netlist with every cell moved to SLVT must fail
@@ -105,7 +105,7 @@ idle-power-damaged:
 # Track table of M5 to M7
 track-table:
 	test -f $(CHECKS_DATABASE) || { echo "FAIL: $(CHECKS_DATABASE) is missing"; exit 1; }
-	$(CHECKS_OPENROAD) scripts/track_table.tcl | grep -v "^\[" | tee $(CHECKS_DIR)/track_table.log
+	CHECK_INPUT=$(CHECKS_DATABASE) $(CHECKS_OPENROAD) scripts/track_table.tcl | grep -v "^\[" | tee $(CHECKS_DIR)/track_table.log
 	grep -q "^PASS" $(CHECKS_DIR)/track_table.log
 
 # A copy of the database without its M7 straps must fail

@@ -3,12 +3,12 @@
 source flow/settings.tcl
 set limit_pct 28.0
 
-# CHECK_INPUT (a database or a netlist), else the routed, placed or synthesized design
+# CHECK_INPUT (a database or a netlist), else the final, routed, placed or synthesized design
 set design ""
 if {[info exists ::env(CHECK_INPUT)]} {
     set design $::env(CHECK_INPUT)
 } else {
-    foreach candidate {build/route/plane_setup.odb build/place/plane_setup.odb build/synth/plane_setup.v} {
+    foreach candidate {build/final/plane_setup.odb build/route/plane_setup.odb build/place/plane_setup.odb build/synth/plane_setup.v} {
         if {[file exists $candidate]} {
             set design $candidate
             break

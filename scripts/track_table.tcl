@@ -2,12 +2,12 @@
 
 source flow/settings.tcl
 
-# CHECK_INPUT, else the routed database, else the placed one
+# CHECK_INPUT, else the final database, else the routed or the placed one
 set design ""
 if {[info exists ::env(CHECK_INPUT)]} {
     set design $::env(CHECK_INPUT)
 } else {
-    foreach candidate {build/route/plane_setup.odb build/place/plane_setup.odb} {
+    foreach candidate {build/final/plane_setup.odb build/route/plane_setup.odb build/place/plane_setup.odb} {
         if {[file exists $candidate]} {
             set design $candidate
             break
