@@ -311,10 +311,14 @@ The pitches come from the tracks, not from the drop. With the M7 straps fed from
 static drop is what the grid below M7 adds. At about 5 uA/um2 (100 mW at 0.7 V over the
 core), M6 straps 5.4 um apart spanning 21.6 um between M7 straps drop about 2 mV, M5 straps
 10.8 um apart spanning 5.4 um about 1 mV, and rails and vias about 3 mV. That is about 6 mV,
-or 0.9% of the supply, against the specification's 3% (plan 2%). This is an estimate until
-``signoff`` measures the drop on the routed design. Power then takes 4.9% of the M5 tracks,
-13.5% of the M6 tracks and 5.7% of the M7 tracks, which leaves M5 and M7 to the staging
-read-out bus, the constant broadcast and the crossbar paths that run north and south.
+or 0.9% of the supply, against the specification's 3% (plan 2%). On the routed design
+``signoff`` measured 1.36% on VDD and 1.56% on VSS at the workload's power (run 7), with
+the SRAMs at the specification's estimates, so the estimate was low by about half.
+
+Power takes 4.7% of the M5 tracks, 12.9% of the M6 tracks and 5.5% of the M7 tracks, which
+leaves M5 and M7 to the staging read-out bus, the constant broadcast and the crossbar paths
+that run north and south. After final route signals take 12.7%, 2.7% and 2.5% of them (run
+7, the track table of ``make checks``).
 
 Clock structure
 ---------------
@@ -328,9 +332,15 @@ The tree is built after placement. The macros' clock pins are taken off the net 
 tree is built and hung on the register tree next to a nearby clock gate afterwards, so
 that they are clocked with the registers that talk to them. The tree is estimated on M5
 wires. After the tree the SDC is read again with the tree built, so that the port budgets
-count from the mean arrival at the registers, and timing is repaired at both corners. The
-tree, its skew and the hold repair are the next milestone's work and are not yet part of
-the landed flow.
+count from the mean arrival at the registers, and timing is repaired at both corners.
+
+The tree builder balances the gated branches against the free ones well enough here. In
+run 6 the registers' arrivals at the slow corner lay between 350 and 450 ps, with a mean
+of 416 ps, and every ``clk`` register on a port path was within 30 ps of that mean. Only the
+``ahb_rdata`` registers of ``hclk`` came 33 ps early. The clock gates themselves are clocked
+about 200 ps ahead of their registers, which is what report_clock_skew shows as a skew of
+270 ps, and it costs only the enable paths into the gates. On the final database of run 7
+``signoff`` gives a clock skew of 76 ps and a port skew of 26 ps.
 
 Scan
 ----
@@ -341,3 +351,20 @@ only the 227 ``hclk`` registers, so no chain crosses a clock. Chains 0 to 6 hold
 2,918 ``clk`` registers each, in height bands, ordered nearest-neighbour from their
 ``scan_in`` pin. SDFHx1 has only an inverted output, so every stage inverts. No chain ends
 on the first stage of a synchronizer.
+
+A chain needs no lockup latch, because none crosses a clock. Within a chain a hop can go
+between two clock branches, and shift mode runs on the same tree, so the repairs after the
+tree set ``scan_en`` free and repair hold on those hops as well. Their worst endpoints after
+the tree are scan inputs (run 6).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``67512cf``, the last RTL change (``vtx_first`` on the vertex
+stream, from the second review). The routed design of run 7 is built from it and met
+timing in ``func`` at both corners without an RTL change, so none was called for. A later
+RTL change needs a reason from a report, a review or a failing test, and is listed here
+with it.
+
+At the freeze the die is 140.40 x 276.48 um (38,818 um2) and the core 136.08 x 272.16 um
+(37,036 um2).
