@@ -12,7 +12,11 @@ Run  Commit    Stage reached        WNS     TNS        Hold    Overflow  DRC    
 3    17ef349   placement            +6.5    0          -11.9   not run   n/a    37,036      `03_placement.rst`
 4    17ef349   own checks, placed   n/a     n/a        n/a     n/a       n/a    37,036      `04_own_checks_placed.rst`
 5    17ef349   global route         -17.1   -35        -1.8    0         n/a    37,036      `05_clock_tree_global_route.rst`
+6    1fa7fd6   GDS, signoff         +18.6   0          +6.4    0         0      37,036      `06_first_routed_pass.rst`
+7    67512cf   GDS, signoff         +18.9   0          +7.2    0         0      37,036      `07_routed_frozen_rtl.rst`
 ===  ========  ===================  ======  =========  ======  ========  =====  ==========  ===================================
 
 Run 1 is timed with fanout buffered and no wires. Runs 2 and 3 use ideal clocks and
-placement parasitics, with hold before any hold repair.
+placement parasitics, with hold before any hold repair. Runs 6 and 7 give the flow's own
+figures on extracted parasitics after detailed routing, and DRC is the router's marker
+count. Run 7 also gives ``signoff``'s figures in its record.
