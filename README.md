@@ -30,7 +30,7 @@ from the runs in [runs/](runs/runs.rst).
 | FMA loop at most 6 cycles | 6, asserted in `setup_lane` | bench |
 | Request-to-plane latency at most 5 cycles | 5 | bench, latency |
 | Reciprocal within one ulp | 1 ulp worst over all 2^23 mantissas | `make recip-check` |
-| About 52,000 cells, LANES 3 to 5 | 87,763 cells synthesized at LANES = 3 (the smallest), 109,833 placed (17,254 um2) with the clock tree and the repairs after routing | run 7 |
+| About 52,000 cells, LANES 3 to 5 | 87,665 cells synthesized at LANES = 3 (the smallest); 109,833 after routing (17,254 um2), with the clock tree and the repairs | run 7 |
 | 2:1 outline at 52% starting utilization | die 140.40 x 276.48 um (38,818 um2), core 136.08 x 272.16 um (37,036 um2), 51.8% at the floorplan | run 7 |
 | SLVT at most 28% of cells | 2.12% (2,328 of 109,833) routed | run 7, `make checks` |
 | Static IR drop within 3% | 1.36% on VDD (9.5 mV), 1.56% on VSS (10.9 mV), fed over the M7 straps | run 7 |
