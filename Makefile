@@ -32,7 +32,8 @@ all: synth
 kit: $(KIT_LEF)
 $(KIT_LEF): flow/setup_kit.tcl flow/settings.tcl
 	mkdir -p $(KIT)
-	openroad -exit -no_init -no_splash -threads 1 -log $(KIT)/setup_kit.log flow/setup_kit.tcl
+	KIT_PLATFORM=$(KIT_PLATFORM) KIT_DIR=$(KIT) openroad -exit -no_init -no_splash -threads 1 \
+	    -log $(KIT)/setup_kit.log flow/setup_kit.tcl
 
 # Synthesis
 synth: $(NETLIST) $(SYNTH_DIR)/cells_by_module.txt
@@ -42,7 +43,7 @@ $(SYNTH_DIR)/parameters: FORCE
 	mkdir -p $(@D)
 	echo "LANES=$(LANES)" | cmp -s - $@ || echo "LANES=$(LANES)" > $@
 
-$(NETLIST): $(SYNTH_DIR)/parameters $(KIT_LEF) flow/synth.tcl flow/settings.tcl $(RTL_FILES) $(wildcard design.json)
+$(NETLIST): $(SYNTH_DIR)/parameters $(KIT_LEF) flow/synth.tcl flow/clock_gate_icg.v flow/settings.tcl $(RTL_FILES) $(wildcard design.json)
 	@test -n "$(RTL_FILES)" || { echo "no RTL files in design.json"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
 	/usr/bin/time -f "synthesis: %e s, %M kB" yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl

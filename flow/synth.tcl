@@ -14,8 +14,20 @@ foreach lib [concat $libs(slow) $macro_libs] {
 # Elaborate
 set blackboxes {}
 foreach macro $macros { lappend blackboxes --blackboxed-module $macro }
-read_slang --top $top -G LANES=$lanes --keep-hierarchy --ignore-assertions {*}$blackboxes {*}$::env(RTL_FILES)
+# The RTL writes each clock gate as a latch and an AND, which simulates alike everywhere and which the
+# comparison with the RTL proves as an enable. Synthesis reads the wrapper's kit-cell view in its place.
+set rtl_files [lmap file $::env(RTL_FILES) {expr {$file eq "rtl/clock_gate.sv" ? "flow/clock_gate_icg.v" : $file}}]
+if {[lsearch $rtl_files flow/clock_gate_icg.v] < 0} {
+    error "rtl/clock_gate.sv is not among the RTL files"
+}
+read_slang --top $top -G LANES=$lanes --keep-hierarchy --ignore-assertions {*}$blackboxes {*}$rtl_files
 hierarchy -check -top $top
+
+# Register names
+# A flop is named after the wire on its output, and among aliases the cleanup would pick the first
+# name in alphabetical order (count_input for the FMA's stage3_magnitude). Keeping each register's
+# own variable makes it the name, so the netlist matches the RTL register by register.
+setattr -set keep 1 t:$*dff* %co:+[Q] w:* %i
 design -save elaborated
 
 # Mapping, used by both passes

@@ -1,4 +1,4 @@
-// Clock gate on the kit's integrated cell
+// Latch-based clock gate, mapped to the kit's integrated clock gate in synthesis
 module clock_gate (
   input  logic clk,
   input  logic enable,
@@ -6,11 +6,13 @@ module clock_gate (
   output logic gclk
 );
 
-  ICGx2_ASAP7_75t_L u_icg (
-    .GCLK (gclk),
-    .ENA  (enable),
-    .SE   (scan_en),
-    .CLK  (clk)
-  );
+  logic enable_latched;
+
+  // Transparent while clk is low, so the enable settles before the rising edge and gclk never glitches
+  always_latch begin
+    if (!clk) enable_latched = enable || scan_en;
+  end
+
+  assign gclk = clk && enable_latched;
 
 endmodule

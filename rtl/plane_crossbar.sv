@@ -50,7 +50,18 @@ module plane_crossbar (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The request fields are read only under entry_valid, so they load only
+  // with a handshake.
+  logic entry_clk;
+
+  clock_gate u_gate_request (
+    .clk     (clk),
+    .enable  (|(req_valid & req_ready)),
+    .scan_en (scan_en),
+    .gclk    (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     for (int p = 0; p < 4; p++) begin
       entry_tag[p] <= req_tag[5*p +: 5];
       entry_attr[p] <= req_attr[5*p +: 5];
@@ -216,7 +227,16 @@ module plane_crossbar (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic queue_clk;
+
+  clock_gate u_gate_queue (
+    .clk     (clk),
+    .enable  (|queue_push),
+    .scan_en (scan_en),
+    .gclk    (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     for (int p = 0; p < 4; p++) begin
       if (queue_push[p]) begin
         queue_tag[p][queue_tail[p]] <= entry_tag[p];
@@ -243,7 +263,18 @@ module plane_crossbar (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The return fields are read only under their valid bits, so the pipeline
+  // is clocked only while an issue is in it.
+  logic return_clk;
+
+  clock_gate u_gate_return (
+    .clk     (clk),
+    .enable  (|issue || |return_valid[0]),
+    .scan_en (scan_en),
+    .gclk    (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
     return_zero[0] <= issue_zero;
     return_zero[1] <= return_zero[0];
     for (int p = 0; p < 4; p++) begin

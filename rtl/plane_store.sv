@@ -256,7 +256,31 @@ module plane_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Tag table clock gates
+  // Every state change comes from a take, a record handshake, a release or a
+  // finished drain, so the states are clocked only then and in reset. The
+  // counts load only on a record handshake.
+  logic state_enable;
+  logic state_clk;
+  logic count_clk;
+
+  assign state_enable = !rst_n || tag_take || record_handshake || release_valid || |drain_done;
+
+  clock_gate u_gate_state (
+    .clk     (clk),
+    .enable  (state_enable),
+    .scan_en (scan_en),
+    .gclk    (state_clk)
+  );
+
+  clock_gate u_gate_count (
+    .clk     (clk),
+    .enable  (record_handshake),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       for (int t = 0; t < 32; t++) begin
         tag_state[t] <= TAG_FREE;
@@ -289,7 +313,7 @@ module plane_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     for (int t = 0; t < 32; t++) begin
       if (announce_hit[t]) begin
         tag_count[t] <= ip_tri_count;
@@ -371,14 +395,49 @@ module plane_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The tags are read only under their valid bits, so they load only with a
+  // check or a grant, and the counts move only with a counted check or read.
+  logic increment_clk;
+  logic decrement_clk;
+  logic outstanding_enable;
+  logic outstanding_clk;
+
+  assign outstanding_enable = !rst_n || |increment_valid || |decrement_valid;
+
+  clock_gate u_gate_outstanding (
+    .clk     (clk),
+    .enable  (outstanding_enable),
+    .scan_en (scan_en),
+    .gclk    (outstanding_clk)
+  );
+
+  clock_gate u_gate_increment (
+    .clk     (clk),
+    .enable  (|chk_valid),
+    .scan_en (scan_en),
+    .gclk    (increment_clk)
+  );
+
+  clock_gate u_gate_decrement (
+    .clk     (clk),
+    .enable  (|bank_rd_grant),
+    .scan_en (scan_en),
+    .gclk    (decrement_clk)
+  );
+
+  always_ff @(posedge increment_clk) begin
     for (int i = 0; i < 4; i++) begin
       increment_tag[i] <= chk_tag[5*i +: 5];
+    end
+  end
+
+  always_ff @(posedge decrement_clk) begin
+    for (int i = 0; i < 4; i++) begin
       decrement_tag[i] <= bank_rd_row[8*i+3 +: 5];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge outstanding_clk) begin
     if (!rst_n) begin
       for (int t = 0; t < 32; t++) begin
         outstanding[t] <= 4'd0;

@@ -109,14 +109,26 @@ module setup_lane #(
 
   logic beat_clock;
   logic expect_beats;
+  logic load_clock;
 
   always_ff @(posedge clk) begin
     tri_load_q <= tri_load;
+    rd_valid_q <= rd_valid;
+    const_valid_q <= const_valid;
+  end
+
+  // The triangle's count, rotation and tag are read only with tri_load_q
+  clock_gate u_load_gate (
+    .clk(clk),
+    .enable(tri_load),
+    .scan_en(scan_en),
+    .gclk(load_clock)
+  );
+
+  always_ff @(posedge load_clock) begin
     load_count_q <= load_count;
     load_rot_q <= load_rot;
     load_tag_q <= load_tag;
-    rd_valid_q <= rd_valid;
-    const_valid_q <= const_valid;
   end
 
   clock_gate u_beat_gate (

@@ -261,7 +261,16 @@ module vertex_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic count_clk;
+
+  clock_gate u_gate_count (
+    .clk     (clk),
+    .enable  (staged),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (staged) begin
       half_count[write_half] <= triangle_count;
     end

@@ -80,3 +80,9 @@ fakeram7_128x64 = 1.8
 figure = "lane_cycles"
 value = "bench_triangle_cycles * bench_lanes"
 max = 368
+
+# Outline fixed at RTL freeze: a 2:1 die at 52% starting utilization of the frozen netlist
+# (140.40 x 276.48 um)
+[[goal]]
+figure = "die_area_um2"
+max = 38820
