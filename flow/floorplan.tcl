@@ -36,12 +36,10 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core is 2:1, taller than wide. Its width goes in steps of 1.08 um (20 sites, 4 rows),
-# so the height is a whole number of row pairs.
-set utilization 0.52
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set step 1.08
-set core_width [expr {ceil(sqrt($core_area / 2.0) / $step) * $step}]
+# The core is 2:1, taller than wide, and was fixed at RTL freeze from 52% starting utilization of
+# the frozen netlist. Its width is a whole number of 1.08 um steps (20 sites, 4 rows), so the
+# height is a whole number of row pairs. Later netlists keep it and report their utilization.
+set core_width 136.08
 set core_height [expr {2 * $core_width}]
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
