@@ -27,7 +27,7 @@ hierarchy -check -top $top
 # A flop is named after the wire on its output, and among aliases the cleanup would pick the first
 # name in alphabetical order (count_input for the FMA's stage3_magnitude). Keeping each register's
 # own variable makes it the name, so the netlist matches the RTL register by register.
-setattr -set keep 1 t:$*dff* %co:+[Q] w:* %i
+setattr -set keep 1 {t:$*dff*} {%co:+[Q]} {w:*} %i
 design -save elaborated
 
 # Mapping, used by both passes
