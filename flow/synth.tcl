@@ -25,9 +25,11 @@ hierarchy -check -top $top
 
 # Register names
 # A flop is named after the wire on its output, and among aliases the cleanup would pick the first
-# name in alphabetical order (count_input for the FMA's stage3_magnitude). Keeping each register's
-# own variable makes it the name, so the netlist matches the RTL register by register.
-setattr -set keep 1 {t:$*dff*} {%co:+[Q]} {w:*} %i
+# name in alphabetical order (count_input for the FMA's stage3_magnitude). The cleanup prefers a wire
+# with more attributes, so marking each register's own variable makes it the name, and the netlist
+# matches the RTL register by register. A keep attribute would do the same but would also hold
+# unused registers and the inverters behind every QN output.
+setattr -set rtl_register 1 {t:$*dff*} {%co:+[Q]} {w:*} %i
 design -save elaborated
 
 # Mapping, used by both passes
