@@ -29,11 +29,23 @@ all: synth
 -include mk/*.mk
 
 # Kit
+# The set-up runs again only when its scripts' content changes, and it writes into a scratch folder
+# from which only changed files are copied, so an edit that leaves the kit alike rebuilds nothing.
 kit: $(KIT_LEF)
-$(KIT_LEF): flow/setup_kit.tcl flow/settings.tcl
-	mkdir -p $(KIT)
-	KIT_PLATFORM=$(KIT_PLATFORM) KIT_DIR=$(KIT) openroad -exit -no_init -no_splash -threads 1 \
+$(KIT)/inputs: FORCE
+	mkdir -p $(@D)
+	cat flow/setup_kit.tcl flow/settings.tcl | md5sum | cmp -s - $@ || cat flow/setup_kit.tcl flow/settings.tcl | md5sum > $@
+
+$(KIT_LEF): $(KIT)/inputs
+	rm -rf $(KIT)/new
+	mkdir -p $(KIT)/new
+	KIT_PLATFORM=$(KIT_PLATFORM) KIT_DIR=$(KIT)/new openroad -exit -no_init -no_splash -threads 1 \
 	    -log $(KIT)/setup_kit.log flow/setup_kit.tcl
+	cd $(KIT)/new && find . -type f | while read file; do \
+	    cmp -s $$file ../$$file || { mkdir -p ../$$(dirname $$file); cp $$file ../$$file; }; \
+	done
+	rm -rf $(KIT)/new
+	touch -r $(KIT_LEF) $(KIT)/inputs
 
 # Synthesis
 synth: $(NETLIST) $(SYNTH_DIR)/cells_by_module.txt

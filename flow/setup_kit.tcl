@@ -3,6 +3,17 @@
 # cut layers that remain are unchanged, so the kit's DRC and LVS decks apply unchanged.
 
 source flow/settings.tcl
+
+# Kit source and output
+# Both can be moved, to set up a copy of the kit. The flow itself always reads build/kit.
+if {[info exists ::env(KIT_PLATFORM)]} { set platform_dir $::env(KIT_PLATFORM) }
+if {[info exists ::env(KIT_DIR)]} {
+    set kit_dir $::env(KIT_DIR)
+    set lib_dir $kit_dir/lib
+    foreach name {tech_lef make_tracks set_rc fastroute rcx_rules} {
+        set $name $kit_dir/[file tail [set $name]]
+    }
+}
 file mkdir $kit_dir $lib_dir
 
 proc read_text {path} {
@@ -69,6 +80,7 @@ file copy -force $platform_dir/rcx_patterns.rules $rcx_rules
 # Liberty, uncompressed
 foreach corner {slow typical fast} {
     foreach path $libs($corner) {
+        set path $lib_dir/[file tail $path]
         set source $platform_dir/lib/NLDM/[file tail $path]
         if {[file exists $source.gz]} {
             set channel [open $source.gz rb]
@@ -87,7 +99,7 @@ foreach macro $macros {
 
 # Check
 read_lef $tech_lef
-foreach path [concat $cell_lefs $macro_lefs] { read_lef $path }
+foreach path [concat $cell_lefs $macro_lefs] { read_lef $platform_dir/lef/[file tail $path] }
 set layers {}
 foreach layer [[[ord::get_db] getTech] getLayers] {
     if {[$layer getType] eq "ROUTING"} { lappend layers [$layer getName] }

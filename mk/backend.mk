@@ -47,17 +47,6 @@ $(GDS): $(FINAL_ODB) flow/gds.py
 	$(BACKEND_TIME) $(PYTHON_EXE) flow/gds.py $(FINAL_DIR)/plane_setup.def $@ > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
 	tail -n 3 $(@D)/gds.log
 
-# One session for each corner, because a timing model written with several corners loaded
-# takes the slow clock-to-output for every corner
-views: $(FINAL_ODB) $(GDS) flow/views.tcl
-	mkdir -p $(VIEWS_DIR)
-	for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner $(BACKEND_OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
-	        || { tail -n 20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(GDS) $(VIEWS_DIR)/plane_setup.gds
-	ls -l $(VIEWS_DIR)
-
 # Every result from a clean checkout, then sign-off and the project's own checks; outside CI
 SIGNOFF_OUT := build/signoff/plane_setup
 signoff: views

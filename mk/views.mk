@@ -1,0 +1,124 @@
+# Hand-off views of the final database and their checks
+
+VIEW_MODES := func shift
+
+.PHONY: views
+
+# One session for each corner, because a timing model written with several corners loaded
+# takes the slow clock-to-output for every corner
+views: $(FINAL_ODB) $(GDS) flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	    VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(BACKEND_OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
+	        || { tail -n 20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in $(VIEW_MODES); do \
+	    VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$$mode $(BACKEND_OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_$$mode.log 2>&1 \
+	        || { tail -n 20 $(VIEWS_DIR)/views_$$mode.log; exit 1; }; \
+	done
+	cp $(GDS) $(VIEWS_DIR)/plane_setup.gds
+	ls -l $(VIEWS_DIR)
+
+# Checks of the views against the final database
+VIEWS_CHECKS := $(CHECKS_DIR)/views
+VIEWS_CHECK_CORNERS := slow fast
+VIEWS_TOP := $(VIEWS_CHECKS)/plane_setup_top.v
+
+.PHONY: check-views check-views-damaged check-views-pins check-views-pins-damaged check-views-timing \
+	check-views-timing-damaged check-views-load check-views-load-damaged
+
+check-views:
+	status=0; \
+	for check in pins timing load; do \
+	    $(MAKE) --no-print-directory check-views-$$check || status=1; \
+	done; \
+	exit $$status
+
+check-views-damaged:
+	status=0; \
+	for check in pins timing load; do \
+	    $(MAKE) --no-print-directory check-views-$$check-damaged || status=1; \
+	done; \
+	exit $$status
+
+$(VIEWS_TOP): $(VIEWS_DIR)/plane_setup.v tests/views/wrapper.py
+	mkdir -p $(@D)
+	$(PYTHON) tests/views/wrapper.py $< $@
+
+# Abstract pins
+check-views-pins:
+	mkdir -p $(VIEWS_CHECKS)
+	CHECK_DATABASE=$(FINAL_ODB) CHECK_LEF=$(VIEWS_DIR)/plane_setup.lef $(CHECKS_OPENROAD) scripts/check_views_pins.tcl \
+	    | grep -v "^\[" | tee $(VIEWS_CHECKS)/pins.log
+	grep -q "^PASS" $(VIEWS_CHECKS)/pins.log
+
+# Abstracts with vtx_valid one M4 track off its place, and without the VSS pin, must each fail
+check-views-pins-damaged:
+	test -f $(VIEWS_DIR)/plane_setup.lef || { echo "FAIL: $(VIEWS_DIR)/plane_setup.lef is missing"; exit 1; }
+	mkdir -p $(CHECKS_DAMAGED)
+	awk '/^  PIN vtx_valid$$/ { moving = 1 } moving && $$1 == "RECT" { $$3 += 0.048; $$5 += 0.048; moving = 0 } { print }' \
+	    $(VIEWS_DIR)/plane_setup.lef > $(CHECKS_DAMAGED)/abstract_moved.lef
+	sed '/^  PIN VSS$$/,/^  END VSS$$/d' $(VIEWS_DIR)/plane_setup.lef > $(CHECKS_DAMAGED)/abstract_no_vss.lef
+	status=0; \
+	for damage in moved no_vss; do \
+	    if cmp -s $(VIEWS_DIR)/plane_setup.lef $(CHECKS_DAMAGED)/abstract_$$damage.lef; then \
+	        echo "FAIL: the $$damage damage changed nothing"; status=1; continue; \
+	    fi; \
+	    CHECK_DATABASE=$(FINAL_ODB) CHECK_LEF=$(CHECKS_DAMAGED)/abstract_$$damage.lef $(CHECKS_OPENROAD) \
+	        scripts/check_views_pins.tcl > $(CHECKS_DAMAGED)/pins_$$damage.log || true; \
+	    grep -m 3 "^FAIL" $(CHECKS_DAMAGED)/pins_$$damage.log || true; \
+	    grep -q "^FAIL check_views_pins" $(CHECKS_DAMAGED)/pins_$$damage.log || status=1; \
+	done; \
+	exit $$status
+
+# Timing models against flat timing
+# The flat side reads the database, its SPEF and the functional SDC, and writes the same port
+# budgets for a top level that holds the block as one cell.
+check-views-timing: $(VIEWS_TOP)
+	status=0; \
+	for corner in $(VIEWS_CHECK_CORNERS); do \
+	    CHECK_CORNER=$$corner CHECK_OUT=$(VIEWS_CHECKS)/timing CHECK_DATABASE=$(FINAL_ODB) \
+	        CHECK_SPEF=$(FINAL_DIR)/plane_setup.spef $(CHECKS_OPENROAD) scripts/check_views_timing_flat.tcl \
+	        > $(VIEWS_CHECKS)/timing_flat_$$corner.log 2>&1 \
+	        || { tail -n 5 $(VIEWS_CHECKS)/timing_flat_$$corner.log; echo "FAIL check_views_timing $$corner: flat run"; exit 1; }; \
+	    CHECK_CORNER=$$corner CHECK_OUT=$(VIEWS_CHECKS)/timing CHECK_MODEL=$(VIEWS_DIR)/plane_setup_$$corner.lib \
+	        CHECK_TOP=$(VIEWS_TOP) sta -no_init -no_splash -exit scripts/check_views_timing.tcl \
+	        2>&1 | grep -v "^\[\|^Warning" | tee $(VIEWS_CHECKS)/timing_$$corner.log || true; \
+	    grep -q "^PASS" $(VIEWS_CHECKS)/timing_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# The fast model read as the slow one must fail; it reuses the slow flat run of check-views-timing
+check-views-timing-damaged: $(VIEWS_TOP)
+	test -f $(VIEWS_CHECKS)/timing/flat_slow.txt || { echo "FAIL: run make check-views-timing first"; exit 1; }
+	mkdir -p $(CHECKS_DAMAGED)
+	CHECK_CORNER=slow CHECK_OUT=$(VIEWS_CHECKS)/timing CHECK_MODEL=$(VIEWS_DIR)/plane_setup_fast.lib \
+	    CHECK_REPORT=$(CHECKS_DAMAGED)/timing_wrong_corner_ports.txt CHECK_TOP=$(VIEWS_TOP) sta -no_init -no_splash -exit scripts/check_views_timing.tcl \
+	    2>&1 | grep -E "^(PASS|FAIL)" | tail -n 3 | tee $(CHECKS_DAMAGED)/timing_wrong_corner.log || true
+	grep -q "^FAIL check_views_timing" $(CHECKS_DAMAGED)/timing_wrong_corner.log
+
+# Abstract and model at a top level
+check-views-load: $(VIEWS_TOP)
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    scripts/check_views_load.sh $(VIEWS_DIR)/plane_setup.lef $(VIEWS_DIR)/plane_setup_$$corner.lib $(VIEWS_TOP) \
+	        $(VIEWS_CHECKS)/load_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# An abstract with the VDD pin on M8, which the seven-layer stack lacks, and one with vtx_valid renamed
+# must each fail
+check-views-load-damaged: $(VIEWS_TOP)
+	test -f $(VIEWS_DIR)/plane_setup.lef || { echo "FAIL: $(VIEWS_DIR)/plane_setup.lef is missing"; exit 1; }
+	mkdir -p $(CHECKS_DAMAGED)
+	sed '/^  PIN VDD$$/,/^  END VDD$$/ s/LAYER M7 ;/LAYER M8 ;/' $(VIEWS_DIR)/plane_setup.lef > $(CHECKS_DAMAGED)/abstract_m8.lef
+	sed 's/^\(  PIN\|  END\) vtx_valid$$/\1 vtx_valid_in/' $(VIEWS_DIR)/plane_setup.lef > $(CHECKS_DAMAGED)/abstract_renamed.lef
+	status=0; \
+	for damage in m8 renamed; do \
+	    if cmp -s $(VIEWS_DIR)/plane_setup.lef $(CHECKS_DAMAGED)/abstract_$$damage.lef; then \
+	        echo "FAIL: the $$damage damage changed nothing"; status=1; continue; \
+	    fi; \
+	    ! scripts/check_views_load.sh $(CHECKS_DAMAGED)/abstract_$$damage.lef $(VIEWS_DIR)/plane_setup_typical.lib \
+	        $(VIEWS_TOP) $(CHECKS_DAMAGED)/load_$$damage.log || status=1; \
+	done; \
+	exit $$status
