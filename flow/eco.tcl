@@ -83,7 +83,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -verbose
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 6 -verbose
 
 # Hold endpoints that repair_timing leaves (RSZ-0064) get a delay cell of their own, where setup
 # has room for it.

@@ -59,7 +59,7 @@ close $file
 set start [clock seconds]
 repair_design
 repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 6 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt

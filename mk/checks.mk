@@ -9,7 +9,9 @@ CHECKS_TIME := /usr/bin/time -f "%e s"
 CHECKS_DATABASE ?= $(firstword $(wildcard build/final/plane_setup.odb) build/place/plane_setup.odb)
 CHECKS_NETLIST := $(CHECKS_DIR)/netlist/plane_setup.v
 CHECKS_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
-CHECKS_CHAINS := build/scan/chains.txt
+# The clock tree stage orders the chains again, so its list is the final one
+CHECKS_CHAINS := build/cts/chains.txt
+export SCAN_CHAINS := $(CHECKS_CHAINS)
 CHECKS_TYPICAL_LIBS = $(filter-out %fakeram,$(wildcard $(KIT)/lib/asap7sc7p5t_*_TT_*.lib))
 
 .PHONY: checks checks-damaged checks-netlist four-state four-state-damaged slvt-share slvt-share-damaged \

@@ -6,7 +6,7 @@ read_db $database
 set block [ord::get_db_block]
 
 proc chain_flop {chain position} {
-    set file [open build/scan/chains.txt]
+    set file [open $::env(SCAN_CHAINS)]
     while {[gets $file line] >= 0} {
         lassign [split $line] line_chain line_position name
         if {$line_chain eq $chain && $line_position eq $position} {
