@@ -3,10 +3,8 @@
 LANE_BUILD := build/lane
 LANE_TESTS := tests/unit/setup_lane
 LANE_RTL := rtl/setup_lane.sv rtl/operand_file.sv rtl/clock_gate.sv rtl/fp_fma.sv rtl/fp_fma_adder.sv
-LANE_MODELS := $(LANE_TESTS)/stand_in/ICGx2_ASAP7_75t_L.sv
 LANE_CONFIGS := l4_lane1 l3_lane2 l3_lane0 l5_lane4
 LANE_THREADS := 4
-LANE_ICG_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
 
 l4_lane1_PARAMETERS := -GLANES=4 -GLANE=1
 l3_lane2_PARAMETERS := -GLANES=3 -GLANE=2
@@ -24,10 +22,11 @@ $(LANE_BUILD)/cases/%/count.hex: $(LANE_TESTS)/gen_lane_cases.py model/plane_set
 	python3 $(LANE_TESTS)/gen_lane_cases.py $* $(LANE_BUILD)/cases/$*
 
 # Testbench binaries
-$(LANE_BUILD)/%/Vsetup_lane_tb: $(LANE_RTL) $(LANE_MODELS) $(LANE_TESTS)/setup_lane_tb.sv
+$(LANE_BUILD)/%/Vsetup_lane_tb: $(LANE_RTL) $(LANE_TESTS)/setup_lane_tb.sv
+	mkdir -p $(@D)
 	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j $(LANE_THREADS) --top-module setup_lane_tb \
 	  $($*_PARAMETERS) --Mdir $(LANE_BUILD)/$* -o Vsetup_lane_tb \
-	  $(LANE_RTL) $(LANE_MODELS) $(LANE_TESTS)/setup_lane_tb.sv > $(LANE_BUILD)/$*.build.log 2>&1
+	  $(LANE_RTL) $(LANE_TESTS)/setup_lane_tb.sv > $(LANE_BUILD)/$*.build.log 2>&1
 
 # Runs, named set,plusarg
 .SECONDEXPANSION:
@@ -44,7 +43,7 @@ unit_lane_icarus: $(LANE_BUILD)/cases/mixed/count.hex
 	for config in "4 1" "3 2"; do \
 	  set -- $$config; \
 	  iverilog -g2012 -o $(LANE_BUILD)/icarus/lanes$$1.vvp -s setup_lane_tb -P setup_lane_tb.LANES=$$1 -P setup_lane_tb.LANE=$$2 \
-	    $(LANE_RTL) $(LANE_MODELS) $(LANE_TESTS)/setup_lane_tb.sv 2> $(LANE_BUILD)/icarus/lanes$$1.build.log || exit 1; \
+	    $(LANE_RTL) $(LANE_TESTS)/setup_lane_tb.sv 2> $(LANE_BUILD)/icarus/lanes$$1.build.log || exit 1; \
 	  vvp -n $(LANE_BUILD)/icarus/lanes$$1.vvp +cases=$(LANE_BUILD)/cases/mixed +ready=60 +hold=100 > $(LANE_BUILD)/icarus/lanes$$1.log 2>&1; \
 	  grep -q "^BENCH PASS" $(LANE_BUILD)/icarus/lanes$$1.log && ! grep -q "BENCH FAIL" $(LANE_BUILD)/icarus/lanes$$1.log \
 	    || { echo "FAIL $(LANE_BUILD)/icarus/lanes$$1.log"; exit 1; }; \
@@ -54,14 +53,13 @@ unit_lane_icarus: $(LANE_BUILD)/cases/mixed/count.hex
 unit_lane_lint:
 	for lanes in 3 4 5; do \
 	  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -GLANES=$$lanes -GLANE=$$((lanes - 1)) \
-	    --top-module setup_lane $(LANE_RTL) $(LANE_MODELS) || exit 1; \
+	    --top-module setup_lane $(LANE_RTL) || exit 1; \
 	done
 
 # Generic cell count per module
 unit_lane_synth:
 	mkdir -p $(LANE_BUILD)/synth
 	for lanes in 3 4; do \
-	  yosys -q -l $(LANE_BUILD)/synth/lanes$$lanes.log -p "read_liberty -lib $(LANE_ICG_LIBERTY); \
-	    read_slang --keep-hierarchy -G LANES=$$lanes -G LANE=0 --top setup_lane $(LANE_RTL); \
+	  yosys -q -l $(LANE_BUILD)/synth/lanes$$lanes.log -p "read_slang --keep-hierarchy -G LANES=$$lanes -G LANE=0 --top setup_lane $(LANE_RTL); \
 	    hierarchy -top setup_lane; chformal -remove; synth -top setup_lane; stat" || exit 1; \
 	done

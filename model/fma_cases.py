@@ -166,6 +166,64 @@ def near_underflow(rng, count):
     return cases
 
 
+def odd_with_bits(rng, bits):
+    return rng.getrandbits(bits - 1) | 1 << (bits - 1) | 1 if bits > 1 else 1
+
+
+def far_addend(rng, count):
+    """Products on or near a rounding tie with an addend partly or wholly below the 74-bit window.
+
+    The product's significand is m * n with odd m and n, each moved up to 24 bits, so its length says where it
+    rounds: 25 bits is a tie, 24 or fewer is exact, and 26 bits ending in 1 lies just off a tie. The gap is the
+    unit's alignment shift, ea + eb - ec - 100. From 74 on the whole addend is sticky, above 74 the unit clamps it,
+    and from 51 to 73 it straddles the bottom of the window.
+    """
+    cases = []
+    while len(cases) < count:
+        kind = rng.random()
+        if kind < 0.5:
+            length = 25
+        elif kind < 0.7:
+            length = rng.randint(1, 24)
+        elif kind < 0.85:
+            length = 26
+        else:
+            length = None
+        if length is None:
+            a_significand = rng.getrandbits(23) | 1 << 23
+            b_significand = rng.getrandbits(23) | 1 << 23
+        else:
+            m_bits = rng.randint(max(1, length - 24), min(24, length))
+            m = odd_with_bits(rng, m_bits)
+            n = odd_with_bits(rng, max(1, length - m_bits + rng.randint(0, 1)))
+            if (m * n).bit_length() != length or n.bit_length() > 24:
+                continue
+            a_significand = m << (24 - m.bit_length())
+            b_significand = n << (24 - n.bit_length())
+
+        product_exponent = rng.randint(-20, 100)
+        a_exponent = rng.randint(max(-126, product_exponent - 127), min(127, product_exponent + 126))
+        b_exponent = product_exponent - a_exponent
+        choice = rng.random()
+        if choice < 0.55:
+            gap = rng.randint(74, 100)
+        elif choice < 0.75:
+            gap = rng.randint(101, 250)
+        else:
+            gap = rng.randint(51, 73)
+        c_biased = a_exponent + b_exponent + 254 - 100 - gap
+        if not 1 <= c_biased <= 254:
+            continue
+        if rng.random() < 0.03:
+            c = pattern(rng.random() < 0.5, 0, rng.getrandbits(23) if rng.random() < 0.5 else 0)
+        else:
+            c = pattern(rng.random() < 0.5, c_biased, rng.getrandbits(23))
+        a = pattern(rng.random() < 0.5, a_exponent + 127, a_significand & 0x7FFFFF)
+        b = pattern(rng.random() < 0.5, b_exponent + 127, b_significand & 0x7FFFFF)
+        cases.append((a, b, c))
+    return cases
+
+
 def special_grid():
     return [(a, b, c) for a in SPECIAL_VALUES for b in SPECIAL_VALUES for c in SPECIAL_VALUES]
 
@@ -179,6 +237,7 @@ KINDS = {
     "ties": ties,
     "near overflow": near_overflow,
     "near underflow": near_underflow,
+    "far addend": far_addend,
 }
 
 

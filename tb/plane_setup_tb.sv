@@ -340,7 +340,7 @@ module plane_setup_tb;
 
   initial begin
     int seed;
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     hresetn = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
@@ -382,6 +382,12 @@ module plane_setup_tb;
     core_reset_release_cycle = 0;
     clear_core_view();
     set_traffic_defaults();
+
+    // rst_n falls 100 ps in, before the first clk edge. A reset that is low from time zero gives a simulated flop
+    // no falling edge, so after a random start the core would stay random until clk has taken the reset through
+    // the synchronizer.
+    #0.1;
+    rst_n = 1'b0;
   end
 
   // watchdog
@@ -427,3 +433,5 @@ module plane_setup_tb;
   end
 
 endmodule
+
+`include "clock_gate_check.sv"

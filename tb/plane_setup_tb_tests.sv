@@ -41,6 +41,27 @@
     end
   endtask
 
+  // up to 40 cycles for the requests of the given ports to leave the bench, and with pending set also their planes
+  task automatic wait_ports_drained(input bit [PORTS-1:0] ports, input bit pending, output int left);
+    int waited = 0;
+    left = queued_on(ports, pending);
+    while (left > 0 && waited < 40) begin
+      @(negedge clk);
+      waited++;
+      left = queued_on(ports, pending);
+    end
+  endtask
+
+  function automatic int queued_on(bit [PORTS-1:0] ports, bit pending);
+    int total = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        total += request_queue[p].size() + (pending ? pending_queue[p].size() : 0);
+      end
+    end
+    return total;
+  endfunction
+
   task automatic check_idle_status(string what);
     repeat (60) @(posedge hclk);
     expect_register(ADDRESS_STATUS, 32'h0000_3F03, 32'h0000_0001, {what, ", idle STATUS"});
@@ -647,7 +668,7 @@
     int set;
     int tag;
     int released;
-    int waited;
+    int left;
     int first;
     int request_errors;
     int release_errors;
@@ -684,14 +705,9 @@
       for (int k = 0; k < 8; k++) begin
         queue_request(k < 6 ? 0 : 1, tag, k, 1'b1);
       end
-      waited = 0;
-      while (request_queue[0].size() + request_queue[1].size() > 0 && waited < 40) begin
-        @(negedge clk);
-        waited++;
-      end
-      if (request_queue[0].size() + request_queue[1].size() > 0) begin
-        fail($sformatf("tag_reuse: %0d of 8 requests taken behind the stalled ports",
-                       8 - request_queue[0].size() - request_queue[1].size()));
+      wait_ports_drained(4'b0011, 1'b0, left);
+      if (left > 0) begin
+        fail($sformatf("tag_reuse: %0d of 8 requests taken behind the stalled ports", 8 - left));
       end
       released = releases_accepted;
       queue_release(tag, 0);
@@ -721,13 +737,9 @@
     for (int k = 0; k < 6; k++) begin
       queue_request(0, tag, k, 1'b1);
     end
-    waited = 0;
-    while (request_queue[0].size() > 0 && waited < 40) begin
-      @(negedge clk);
-      waited++;
-    end
-    if (request_queue[0].size() > 0) begin
-      fail($sformatf("tag_reuse: %0d of 6 requests taken behind the stalled port", 6 - request_queue[0].size()));
+    wait_ports_drained(4'b0001, 1'b0, left);
+    if (left > 0) begin
+      fail($sformatf("tag_reuse: %0d of 6 requests taken behind the stalled port", 6 - left));
     end
     first = records_seen;
     push_units(set, 2 * TAGS, 1);
@@ -744,12 +756,8 @@
     queue_request(1, tag, 0, 1'b0);
     queue_release(tag, 0);
     wait_releases(released + 2, 200, "tag_reuse, second release while draining");
-    waited = 0;
-    while (request_queue[1].size() + pending_queue[1].size() > 0 && waited < 40) begin
-      @(negedge clk);
-      waited++;
-    end
-    if (request_queue[1].size() + pending_queue[1].size() > 0) begin
+    wait_ports_drained(4'b0010, 1'b1, left);
+    if (left > 0) begin
       fail("tag_reuse: no plane on port 1 for the request after the release");
     end
     if (expected_request_errors != request_errors + 1 || expected_release_errors != release_errors + 1) begin
