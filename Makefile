@@ -55,10 +55,21 @@ $(SYNTH_DIR)/parameters: FORCE
 	mkdir -p $(@D)
 	echo "LANES=$(LANES)" | cmp -s - $@ || echo "LANES=$(LANES)" > $@
 
-$(NETLIST): $(SYNTH_DIR)/parameters $(KIT_LEF) flow/synth.tcl flow/clock_gate_icg.v flow/settings.tcl $(RTL_FILES) $(wildcard design.json)
+# Synthesis runs again only when the content of its inputs changes, and a netlist equal to the last
+# one keeps its date, so that an assertion or a comment in the RTL rebuilds nothing after it.
+SYNTH_INPUTS = $(SYNTH_DIR)/parameters $(KIT_LEF) flow/synth.tcl flow/clock_gate_icg.v flow/settings.tcl \
+	$(RTL_FILES) $(wildcard design.json)
+$(SYNTH_DIR)/inputs: $(SYNTH_DIR)/parameters $(KIT_LEF) FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files in design.json"; exit 1; }
+	cat $(SYNTH_INPUTS) | md5sum | cmp -s - $@ || cat $(SYNTH_INPUTS) | md5sum > $@
+
+$(NETLIST): $(SYNTH_DIR)/inputs
 	mkdir -p $(SYNTH_DIR)
+	if [ -f $@ ]; then cp -p $@ $@.last; fi
 	/usr/bin/time -f "synthesis: %e s, %M kB" yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
+	if [ -f $@.last ] && cmp -s $@.last $@; then touch -r $@.last $@; echo "netlist unchanged"; fi
+	rm -f $@.last
+	touch -r $@ $(SYNTH_DIR)/inputs
 
 $(SYNTH_DIR)/cells_by_module.txt: $(NETLIST) flow/synth_report.tcl constraints/plane_setup_func.sdc
 	openroad -exit -no_init -no_splash -threads $(THREADS) -log $(SYNTH_DIR)/synth_report.log flow/synth_report.tcl > /dev/null

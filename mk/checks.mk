@@ -141,3 +141,13 @@ scan-shift-damaged: checks-netlist $(CHECKS_CELLS)
 	    grep -q "^FAIL scan_shift" $(CHECKS_DAMAGED)/scan_shift_$$damage.log || status=1; \
 	done; \
 	exit $$status
+
+# Clock arrivals per clock and gated group, tree buffers and hold cells, after the tree and at the end
+.PHONY: clock-report
+clock-report:
+	for stage in cts final; do \
+	    CLOCK_REPORT_DATABASE=build/$$stage/plane_setup.odb CLOCK_REPORT_FILE=$(CHECKS_DIR)/clock_$$stage.txt \
+	        $(CHECKS_OPENROAD) scripts/clock_report.tcl > $(CHECKS_DIR)/clock_$$stage.log 2>&1 \
+	        || { grep -v STA-1212 $(CHECKS_DIR)/clock_$$stage.log | tail -n 5; exit 1; }; \
+	    cat $(CHECKS_DIR)/clock_$$stage.txt; \
+	done

@@ -173,6 +173,7 @@ module plane_store #(
 
     sram_256x64 u_ram_ab (
       .clk   (clk),
+      .rst_n (rst_n),
       .rd_en (bank_read[b]),
       .wr_en (bank_write[b]),
       .addr  (bank_addr[b]),
@@ -182,6 +183,7 @@ module plane_store #(
 
     sram_256x32 u_ram_c (
       .clk   (clk),
+      .rst_n (rst_n),
       .rd_en (bank_read[b]),
       .wr_en (bank_write[b]),
       .addr  (bank_addr[b]),

@@ -2,6 +2,7 @@
 
 module sram_256x64 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        rd_en,
   input  logic        wr_en,
   input  logic [7:0]  addr,
@@ -18,7 +19,8 @@ module sram_256x64 (
     .ce_in   (rd_en | wr_en)
   );
 
-  // one access per cycle
-  assert property (@(posedge clk) !(rd_en && wr_en));
+  // One access per cycle
+  // The core reset is an input only for this check: its enables are random until reset acts.
+  assert property (@(posedge clk) disable iff (!rst_n) !(rd_en && wr_en));
 
 endmodule

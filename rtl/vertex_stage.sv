@@ -339,6 +339,7 @@ module vertex_stage (
 
   sram_128x64 u_ram_a (
     .clk   (clk),
+    .rst_n (rst_n),
     .rd_en (ram_rd_en[0]),
     .wr_en (ram_wr_en[0]),
     .addr  (ram_addr[0]),
@@ -348,6 +349,7 @@ module vertex_stage (
 
   sram_128x64 u_ram_b (
     .clk   (clk),
+    .rst_n (rst_n),
     .rd_en (ram_rd_en[1]),
     .wr_en (ram_wr_en[1]),
     .addr  (ram_addr[1]),
