@@ -54,9 +54,8 @@ set abc_script "+strash;&get,-n;&st;&dch;&nf,-D,$clock_period_ps;&st;&syn2;&if,-
 proc map_cells {} {
     global top flop_lib synth_dont_use abc_libs abc_script clock_period_ps constraints tie_high tie_low
     synth -top $top -noabc -extra-map +/choices/kogge-stone.v
-    # Before the purge, which would drop the element names that memory_map gives a register array
-    yosys rename -wire -suffix _reg {t:$_*DFF*}
     opt_clean -purge
+    yosys rename -wire -suffix _reg {t:$_*DFF*}
     dfflibmap -liberty $flop_lib {*}$synth_dont_use
     opt -fast
     abc -script $abc_script -D $clock_period_ps -constr $constraints {*}$abc_libs {*}$synth_dont_use
