@@ -323,10 +323,19 @@ that run north and south. After final route signals take 12.7%, 2.7% and 2.5% of
 Clock structure
 ---------------
 
-``clk`` reaches 20,425 registers, 421 clock gates and the ten macros. ``hclk`` reaches the
-227 registers of the register block's fabric side. The clock gates are instantiated in the
-RTL (``ICGx2_ASAP7_75t_L``), one for each operand word of a lane, because a gated word needs
-no write multiplexer, and one for each group of registers that loads together elsewhere.
+``clk`` reaches 20,425 registers, 433 clock gates and the ten macros. ``hclk`` reaches the
+227 registers of the register block's fabric side. The clock gates are written in the RTL
+as a latch and an AND (``clock_gate``), which synthesis maps to ``ICGx2_ASAP7_75t_L``. There
+is one for each operand word of a lane, because a gated word needs no write multiplexer,
+and one for each group of registers that loads together elsewhere. With no triangle in
+flight every gate is closed, and 300 registers (the port handshakes, the request valids,
+the tag allocation and the synchronizers) run on the free clock.
+
+Most of the idle power is the part of the tree that no gate stops, so that part is kept
+small. The tree builder uses the root buffer for every level above the leaves, so the root
+buffer is BUFx12, and the leaves (BUFx4 or BUFx8) take up to 30 sinks within 80 um. In run
+7 the levels were BUFx16f and the leaves of the free part took five sinks on average, and
+the free part alone drew 3.3 of the 4.6 mW idle figure.
 
 The tree is built after placement. The macros' clock pins are taken off the net before the
 tree is built and hung on the register tree next to a nearby clock gate afterwards, so
@@ -334,13 +343,13 @@ that they are clocked with the registers that talk to them. The tree is estimate
 wires. After the tree the SDC is read again with the tree built, so that the port budgets
 count from the mean arrival at the registers, and timing is repaired at both corners.
 
-The tree builder balances the gated branches against the free ones well enough here. In
-run 6 the registers' arrivals at the slow corner lay between 350 and 450 ps, with a mean
-of 416 ps, and every ``clk`` register on a port path was within 30 ps of that mean. Only the
-``ahb_rdata`` registers of ``hclk`` came 33 ps early. The clock gates themselves are clocked
-about 200 ps ahead of their registers, which is what report_clock_skew shows as a skew of
-270 ps, and it costs only the enable paths into the gates. On the final database of run 7
-``signoff`` gives a clock skew of 76 ps and a port skew of 26 ps.
+Each gated branch gets a small tree of its own below its gate, so the branches' arrivals
+differ by the depth of those trees. In run 8 after the tree, at the slow corner, the
+registers' arrivals lay between 386 and 531 ps (mean 441 ps), the gated groups' means between
+407 and 481 ps, and the latest single registers were free ones at the far end of the free
+part (``make clock-report``). The operand words, whose gates sit behind the lane gate, come
+last. Hold is repaired with 6 ps over the SDC's 8 ps of uncertainty, because hold inside a
+block reads 4 to 6 ps worse in flat timing at the top than alone.
 
 Scan
 ----
@@ -348,14 +357,18 @@ Scan
 Every flip-flop but the two of the reset synchronizer is swapped for SDFHx1 in the
 database, and eight chains are stitched by location after global placement. Chain 7 holds
 only the 227 ``hclk`` registers, so no chain crosses a clock. Chains 0 to 6 hold 2,917 or
-2,918 ``clk`` registers each, in height bands, ordered nearest-neighbour from their
-``scan_in`` pin. SDFHx1 has only an inverted output, so every stage inverts. No chain ends
-on the first stage of a synchronizer.
+2,918 ``clk`` registers each, in height bands. SDFHx1 has only an inverted output, so every
+stage inverts. No chain ends on the first stage of a synchronizer.
 
-A chain needs no lockup latch, because none crosses a clock. Within a chain a hop can go
-between two clock branches, and shift mode runs on the same tree, so the repairs after the
-tree set ``scan_en`` free and repair hold on those hops as well. Their worst endpoints after
-the tree are scan inputs (run 6).
+A chain needs no lockup latch, because none crosses a clock. Shift mode runs on the same
+tree, so a hop between two leaf nets is a hold path across the tree's spread. Once the tree
+is built, each chain is ordered again by leaf net: the flops of one leaf follow each other,
+and the leaves follow in nearest-neighbour order from ``scan_in``. The chain keeps its flops
+and its last flop, and the new order is written to ``build/cts/chains.txt``, which the scan
+shift check reads. In run 7, where the chains kept their placement order, 16,806 hops
+crossed leaf nets, scan inputs were 1,439 of the 1,611 hold misses before repair, and the
+repair added about 16,300 delay cells. In run 8, 2,749 hops cross leaf nets and the repair
+after the tree added 1,345 hold buffers.
 
 RTL freeze
 ----------
@@ -367,4 +380,27 @@ RTL change needs a reason from a report, a review or a failing test, and is list
 with it.
 
 At the freeze the die is 140.40 x 276.48 um (38,818 um2) and the core 136.08 x 272.16 um
-(37,036 um2).
+(37,036 um2). The floorplan keeps that outline for every later netlist.
+
+Changes after the freeze, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``c0cee32``
+     - ``clock_gate`` written as a latch and an AND in place of the kit cell, which
+       synthesis now maps
+     - The ``rtl`` check read the kit cell as a black box (run 7)
+   * - ``c0cee32``
+     - Gates on the tag table, the crossbar's request, queue and return registers, the
+       lanes' load registers and the staging counts
+     - Idle power 16.5% against 15% (run 7). These groups were 800 of the 1,079 flops
+       clocked at idle.
+   * - ``a698ad3``
+     - The SRAM wrappers take the core reset for their one-access assertion alone (the
+       netlist is unchanged)
+     - The assertion fired from a random start before the core reset acted

@@ -108,6 +108,11 @@ foreach clock [lsort [dict keys $arrivals]] {
         lassign $row head count low average high
         puts $file [format "  %-70s %5d %8.1f %8.1f %8.1f" $head $count $low $average $high]
     }
+    puts $file "  latest single registers are in:"
+    foreach row [lrange [lsort -real -decreasing -index 4 $rows] 0 2] {
+        lassign $row head count low average high
+        puts $file [format "  %-70s %5d %8.1f %8.1f %8.1f" $head $count $low $average $high]
+    }
 }
 
 # Tree buffers and hold cells
