@@ -1,6 +1,9 @@
 # Top-level testbench runs with Verilator
 
 BENCH_DIR ?= build/bench
+# The clock-gate checker binds into the design, which sign-off's bench may not do, so only these
+# builds add it.
+BENCH_CHECKERS := tb/clock_gate_check.sv
 BENCH_JOBS ?= 4
 BENCH_PERIOD_NS ?= 1.111
 BENCH_TESTS ?= workload mixed backpressure core_reset fabric_reset latency errors degenerate tag_reuse config special
@@ -18,7 +21,7 @@ BENCH_LANES_OTHERS = $(filter-out $(BENCH_LANES_DEFAULT),3 4 5)
 # build in $(1) with the top $(2) and the other RTL $(3)
 define bench_build
 	mkdir -p $(1)
-	verilator $(BENCH_FLAGS) --Mdir $(1)/obj -o bench $(2) $(3) tb/plane_setup_tb.sv > $(1)/build.log 2>&1 \
+	verilator $(BENCH_FLAGS) --Mdir $(1)/obj -o bench $(2) $(3) tb/plane_setup_tb.sv $(BENCH_CHECKERS) > $(1)/build.log 2>&1 \
 		|| (tail -20 $(1)/build.log; exit 1)
 endef
 

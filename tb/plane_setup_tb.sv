@@ -434,4 +434,3 @@ module plane_setup_tb;
 
 endmodule
 
-`include "clock_gate_check.sv"
