@@ -30,11 +30,18 @@ Cells                 109,833 standard cells (17,254 um2) and ten macros (4,936 
 ====================  ==============================================================
 
 ``make views`` writes the hand-off views from the final database: the GDS, an abstract
-LEF, Liberty timing models at the slow, typical and fast corners, the netlist, the SPEF
-and the SDC. The abstract blocks M1 to M7 over the whole outline, so chip wires can cross
-the block only above M7. The Liberty models are written from the functional SDC without
-its driving cells, because ``write_timing_model`` would otherwise put the clock port's
-driver into every arc and make hold at the top look better than flat timing.
+LEF, Liberty timing models at the slow, typical and fast corners, the netlist with and
+without physical-only cells, the SPEF, and the SDC of each mode. The abstract blocks M1 to
+M7 over the whole outline, so chip wires can cross the block only above M7.
+
+The Liberty models carry the block's own derates (5% OCV, 10% on the SRAMs), because
+``write_timing_model`` leaves the SDC's derates out, so the top must not derate the block's
+cell again. They are written without the SDC's driving cells, which ``write_timing_model``
+would put into every arc, and with each input's slew from those drivers in their place. A
+Liberty pin has one lumped capacitance, so a BUFx4 on ``clk`` at the top sees less load
+than it does driving the block's clock net in flat timing: against flat timing the model
+reads ``clk`` inputs about 6 ps optimistic and outputs about 3 ps pessimistic, and ``hclk``
+about 11 and 10 ps (``make check-views-timing``, 5 ps tolerance, a listed miss).
 
 Pins
 ----

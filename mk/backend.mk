@@ -47,10 +47,15 @@ $(GDS): $(FINAL_ODB) flow/gds.py
 	$(BACKEND_TIME) $(PYTHON_EXE) flow/gds.py $(FINAL_DIR)/plane_setup.def $@ > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
 	tail -n 3 $(@D)/gds.log
 
-# Every result from a clean checkout, then sign-off and the project's own checks; outside CI
+# Every result from a clean checkout, then sign-off beside the project's own checks and the clock
+# report; outside CI. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/plane_setup
+SIGNOFF_FLAGS ?=
 signoff: views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	wait $$run || status=1; \
+	cat build/signoff.log; \
 	exit $$status
