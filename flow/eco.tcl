@@ -69,8 +69,10 @@ foreach net [$block getNets] {
     if {![$net isSpecial]} { dict set before [$net getName] [net_pins $net] }
 }
 set placed {}
+set existing [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { lappend placed $inst }
+    dict set existing [$inst getName] 1
 }
 
 # Repair
@@ -107,6 +109,11 @@ for {set round 0} {$round < 3} {incr round} {
 set_dont_use $flow_dont_use
 
 # Only new and resized cells move in legalization.
+# The repair gives its new cells the LOCKED status here, which the placer leaves where they
+# were inserted, on top of other cells (run 8), so they are set PLACED first.
+foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]]} { $inst setPlacementStatus PLACED }
+}
 set masters {}
 foreach inst $placed {
     dict set masters [$inst getName] [[$inst getMaster] getName]
