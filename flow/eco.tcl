@@ -108,29 +108,120 @@ for {set round 0} {$round < 3} {incr round} {
 }
 set_dont_use $flow_dont_use
 
-# Only new and resized cells move in legalization.
-# The repair gives its new cells the LOCKED status here, which the placer leaves where they
-# were inserted, on top of other cells (run 8), so they are set PLACED first.
-foreach inst [$block getInsts] {
-    if {![dict exists $existing [$inst getName]]} { $inst setPlacementStatus PLACED }
-}
+# Legalization of the repair's cells
+# The placer of this session keeps the view of the cells that it took before the repair, so it
+# moved none of the new cells and left them on top of others (run 8: "Total cells: 0", 121
+# overlaps, DPL-0033). Each new or resized cell goes instead to the nearest free gap of a row
+# around it, one site clear of its neighbours, and every other cell stays where it is.
 set masters {}
 foreach inst $placed {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-set locked {}
+set moving {}
+set is_moving [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {![dict exists $existing $name]
+        || ([dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName])} {
+        lappend moving $inst
+        dict set is_moving $name 1
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+# Rows are cut around the macros, so one height can hold several rows.
+set rows [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$row getOrient] [$box xMin] [$box xMax]]
 }
+set row_ys [lsort -integer [dict keys $rows]]
+set first_row [lindex $row_ys 0]
+
+# Taken intervals of every row, from the cells that stay and the placement blockages
+set taken [dict create]
+set boxes {}
+foreach inst [$block getInsts] {
+    if {[dict exists $is_moving [$inst getName]]} continue
+    lappend boxes [$inst getBBox]
+}
+foreach blockage [$block getBlockages] {
+    lappend boxes [$blockage getBBox]
+}
+foreach box $boxes {
+    set low [expr {int(floor(double([$box yMin] - $first_row) / $row_height))}]
+    set high [expr {int(ceil(double([$box yMax] - $first_row) / $row_height)) - 1}]
+    for {set index [expr {max($low, 0)}]} {$index <= $high} {incr index} {
+        dict lappend taken [expr {$first_row + $index * $row_height}] [list [$box xMin] [$box xMax]]
+    }
+}
+
+proc gap_position {row_y width target} {
+    global rows taken site_width
+    set best ""
+    foreach segment [dict get $rows $row_y] {
+        set x [segment_gap $row_y $segment $width $target]
+        if {$x ne "" && ($best eq "" || abs([lindex $x 0] - $target) < abs([lindex $best 0] - $target))} {
+            set best $x
+        }
+    }
+    return $best
+}
+
+proc segment_gap {row_y segment width target} {
+    global taken site_width
+    lassign $segment orient row_start row_end
+    set spans {}
+    if {[dict exists $taken $row_y]} {
+        foreach span [lsort -integer -index 0 [dict get $taken $row_y]] {
+            if {[lindex $span 1] > $row_start && [lindex $span 0] < $row_end} { lappend spans $span }
+        }
+    }
+    set best ""
+    set free_from $row_start
+    foreach span [concat $spans [list [list [expr {$row_end + $site_width}] [expr {$row_end + $site_width}]]]] {
+        lassign $span span_start span_end
+        set low [expr {$free_from == $row_start ? $row_start : $free_from + $site_width}]
+        set high [expr {min($span_start - $site_width, $row_end) - $width}]
+        set low [expr {$row_start + int(ceil(double($low - $row_start) / $site_width)) * $site_width}]
+        if {$high >= $low} {
+            set x [expr {min(max($target, $low), $high)}]
+            set x [expr {$row_start + int(floor(double($x - $row_start) / $site_width)) * $site_width}]
+            if {$x < $low} { set x $low }
+            if {$x <= $high && ($best eq "" || abs($x - $target) < abs([lindex $best 0] - $target))} {
+                set best [list $x $orient]
+            }
+        }
+        set free_from [expr {max($free_from, $span_end)}]
+    }
+    return $best
+}
+
+set legalized 0
+foreach inst $moving {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach row_y $row_ys {
+        if {abs($row_y - $y) > 40 * $row_height} continue
+        set found [gap_position $row_y $width $x]
+        if {$found eq ""} continue
+        lassign $found gap orient
+        set distance [expr {abs($gap - $x) + abs($row_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $gap $row_y $orient] }
+    }
+    if {$best eq ""} {
+        error "no free gap within 40 rows of [$inst getName] at [$inst getLocation]"
+    }
+    lassign $best distance gap row_y orient
+    $inst setOrient $orient
+    $inst setLocation $gap $row_y
+    $inst setPlacementStatus PLACED
+    dict lappend taken $row_y [list $gap [expr {$gap + $width}]]
+    incr legalized
+}
+puts "legalized by script: $legalized cells"
 check_placement -verbose
 
 set changed 0
