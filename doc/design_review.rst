@@ -161,3 +161,95 @@ apply to the read-out order that the design uses.
        is exact and the compensated area of collinear vertices is exactly zero.
      - The model's self-test (5,000 collinear triangles on the grid), ``test=degenerate``,
        the grid check on every stream beat, the off-grid example in ``test=special``
+
+Closure
+-------
+
+The closure of the routed design after the first whole sign-off run (run 7) took these cases
+from its misses. Each row names the run or test that shows where it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The ``rtl`` check found 12,971 of 20,572 registers' next states different from the
+       RTL. The RTL's kit ICG instance read as a black box, and register arrays lost their
+       element names in synthesis.
+     - high
+     - The RTL clock gate is a latch and an AND, which synthesis maps to the kit cell, and
+       each flop takes its register's own name. Still open: the arrays need mapping word by
+       word after elaboration (branch ``synth-names``, not yet through the flow).
+     - Run 8 (``signoff --only rtl``: 9,226 of 20,713 fail); the synthesized netlist of
+       ``synth-names`` passes
+   * - C2
+     - Idle power was 16.5% of the workload figure: 1,079 flops ran on the free clock and
+       the free part of the tree was 505 buffers, 105 of them BUFx16f.
+     - high
+     - Gates on the groups that ran free, BUFx12 tree levels and leaves of up to 30 sinks.
+     - Run 8, ``make idle-power`` (10.0% on the tree's database)
+   * - C3
+     - Hold repair added about 16,300 delay cells, because the scan chains hopped between
+       leaf nets across a clock spread of 100 ps.
+     - medium
+     - Chains ordered by leaf net once the tree is built, and a hold margin of 6 ps.
+     - Run 8: 2,749 hops between leaf nets in place of 16,697, 1,345 hold buffers after
+       the tree (``make clock-report``)
+   * - C4
+     - The ECO stage had only passed a routed database through.
+     - medium
+     - Three repairs were run on run 8's hold misses and none works yet (see the run
+       record). The stage reports the misses and passes the database through.
+     - Run 8 record, section ECO
+   * - C5
+     - Setup margin was +18.9 ps at SS, and a new tree moves every path.
+     - medium
+     - None needed beyond the flow's repairs.
+     - Run 8: +18.5 ps at SS after detailed routing
+   * - C6
+     - A clock-gate mutant survived, assertions fired from a random start before reset, and
+       the FMA's far-addend sticky logic was reached by two directed triangles only.
+     - medium
+     - A checker bound into every clock gate in the project's bench builds, a reset edge
+       before the first clock and the SRAM wrappers' assertion off in reset, and random
+       far-addend FMA vectors.
+     - ``make -f mk/bench.mk bench-clock-gate-damaged``, ``bench-random-start``,
+       ``make unit-fp-fma-far-addend`` and ``unit-fp-fma-sticky-fault``
+
+Hand-off checks
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The trimmed-stack set-up could change more than M8, M9 and their vias.
+     - high
+     - ``make check-kit`` compares every written file with the kit's.
+     - ``make check-kit`` and ``check-kit-damaged`` (M3 spacing changed, M7 removed)
+   * - H2
+     - The abstract's pins could differ from the routed database.
+     - high
+     - ``make check-views-pins`` compares name, edge, layer and place.
+     - ``check-views-pins`` and its damaged run, on run 7's views
+   * - H3
+     - The timing models could disagree with flat timing at the ports.
+     - high
+     - The models carry the block's derates and its pins' slews.
+     - ``check-views-timing``: fails by 11.7 ps against 5 on run 7's views (listed)
+   * - H4
+     - The abstract and model could fail to load at the top.
+     - medium
+     - ``make check-views-load`` loads both into a wrapper.
+     - ``check-views-load`` and its damaged runs, on run 7's views

@@ -15,28 +15,35 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. It is routed at full size on M1 to M7 and has had a whole
-`signoff` run in both modes at every corner (run 7, from commit `67512cf`, the RTL freeze).
-Timing, routing, LVS, the power grid and the IR drop pass there; the misses are listed under
-Open below and in [signoff/pending](signoff/pending) with their figures. Figures below come
-from the runs in [runs/](runs/runs.rst).
+The design is **not signed off**. Run 8 (the RTL and flow of commit `a698ad3`, with the ECO,
+finish and GDS stages of `cc48d8a`) is routed at full size on M1 to M7. Its hold misses at the
+fast corner were not repaired, the `rtl` check still fails on register arrays, and the whole
+`signoff` run on it is recorded below as far as it had run at landing. The misses are listed
+under Open below and in [signoff/pending](signoff/pending) with their figures. Run 7 (commit
+`67512cf`) is the last run with a complete whole `signoff` run. Figures come from the runs in
+[runs/](runs/runs.rst).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1,111 ps at SS, 5% OCV, 25 ps uncertainty | signoff, func: setup +18.9 ps at SS (+252.3 at TT, +331.9 at FF), TNS 0 | run 7 |
-| Hold at FF, 8 ps uncertainty | signoff, func: hold +7.2 ps at FF (+13.9 at SS, +15.4 at TT) | run 7 |
-| Scan shift at 100 MHz | signoff, shift: setup +795.6 ps at SS (+863.0 at TT, +899.4 at FF), hold +7.2 ps at FF (+13.9 at SS, +15.4 at TT) | run 7 (timing rerun) |
+| Core clock 1,111 ps at SS, 5% OCV, 25 ps uncertainty | flow, extracted: setup +18.5 ps at SS, TNS 0 | run 8 |
+| Hold at FF, 8 ps uncertainty | flow, extracted: **-4.1 ps** at FF (TNS -14.9 ps, five endpoints), -1.7 ps at SS: missed | run 8 |
+| Scan shift at 100 MHz | signoff, shift: setup +795.6 ps at SS, hold +7.2 ps at FF | run 7 (timing rerun) |
 | Throughput, `triangle_cycles` x `lanes` at most 368 | 117.15 x 3 = 351 | bench, workload |
 | FMA loop at most 6 cycles | 6, asserted in `setup_lane` | bench |
 | Request-to-plane latency at most 5 cycles | 5 | bench, latency |
 | Reciprocal within one ulp | 1 ulp worst over all 2^23 mantissas | `make recip-check` |
-| About 52,000 cells, LANES 3 to 5 | 87,665 cells synthesized at LANES = 3 (the smallest); 109,833 after routing (17,254 um2), with the clock tree and the repairs | run 7 |
-| 2:1 outline at 52% starting utilization | die 140.40 x 276.48 um (38,818 um2), core 136.08 x 272.16 um (37,036 um2), 51.8% at the floorplan | run 7 |
+| About 52,000 cells, LANES 3 to 5 | 87,859 cells synthesized at LANES = 3 (the smallest) | run 8 |
+| 2:1 outline at 52% starting utilization | die 140.40 x 276.48 um (38,818 um2, goal at most 38,820), core 136.08 x 272.16 um; 52.9% placed | run 8 |
 | SLVT at most 28% of cells | 2.12% (2,328 of 109,833) routed | run 7, `make checks` |
 | Static IR drop within 3% | 1.36% on VDD (9.5 mV), 1.56% on VSS (10.9 mV), fed over the M7 straps | run 7 |
-| Idle power at most 15% of the workload figure | **16.5%** (4.627 of 28.109 mW, typical corner, routed): missed | run 7, `make checks` |
+| Idle power at most 15% of the workload figure | 10.0% (2.399 of 23.951 mW, typical corner) on the tree's database with placement parasitics; 16.5% in run 7 | run 8, `make idle-power` |
 | Signals and power on M1 to M7 | nothing above M7; power takes 4.7%, 12.9% and 5.5% of the M5, M6 and M7 tracks, signals 12.7%, 2.7% and 2.5% | run 7, `make checks` |
-| DRC and LVS, no class of error beyond a stock block's | DRC 0 markers beyond the stock classes (22,507 stock markers); router 0; LVS 0 opens, 0 shorts, every port labelled, every n-well tapped | run 7 |
+| DRC and LVS, no class of error beyond a stock block's | router 0 markers (run 8); DRC 0 markers beyond the stock classes, LVS clean (run 7) | runs 7 and 8 |
+
+The clock tree of run 8 reaches the registers between 386 and 531 ps at the slow corner (mean
+441 ps, gated groups' means from 407 to 481 ps), with 2,722 buffers, and the hold repairs
+added 1,445 cells (1,345 after the tree, 100 at global route), 1.5% of the standard cells,
+against about 16,300 in run 7 (`make clock-report`, placement parasitics).
 
 ## Build and test
 
@@ -50,9 +57,12 @@ after each stage under `build/`, which should be a link to a scratch folder.
 | `make floorplan`, `make scan`, `make place` | floorplan with macros, pins and power grid; scan swap; placement with stitched chains |
 | `make check-placed`, `make check-floorplan`, `make early` | constraint, macro and supply checks; floorplan and scan targets; `signoff run --early` |
 | `make cts`, `make route`, `make eco`, `make finish` | clock tree and repair; global route, repair, decap, detailed route and fill; the timing ECO on the routed database; the final database, DEF, netlist, SPEF, SDC and picture |
-| `make gds`, `make views` | the GDS on the seven-layer stack; the hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) in build/views |
-| `make signoff` | everything above from a clean checkout, then the whole `signoff` run and `make checks` (hours; outside CI) |
-| `make -f mk/bench.mk bench`, `make -f mk/bench.mk bench-lanes` | the eleven testbench runs at LANES = 3, and at 4 and 5 |
+| `make gds`, `make views` | the GDS on the seven-layer stack; the hand-off views (GDS, LEF, Liberty at three corners, netlist with and without physical-only cells, SPEF, SDC of each mode) in build/views |
+| `make check-kit`, `make check-views` | the set-up's files against the kit's (only M8, M9 and their vias may go); the abstract's pins, the timing models against flat timing and a top-level load of both; each has a `-damaged` target |
+| `make clock-report` | clock arrivals per clock and gated group, the tree's buffers and the hold cells, after the tree and at the end |
+| `make signoff` | everything above from a clean checkout, then the whole `signoff` run beside `make checks` and the clock report (`SIGNOFF_FLAGS=--record` records it; hours, outside CI) |
+| `make -f mk/bench.mk bench`, `make -f mk/bench.mk bench-lanes` | the eleven testbench runs at LANES = 3, and at 4 and 5, with the clock-gate checker bound in |
+| `make -f mk/bench.mk bench-random-start`, `bench-clock-gate-damaged` | three runs from random starts for four seeds; the clock-gate checker on three inverted-clock gates, which it must catch |
 | `make -f mk/model.mk model-test`, `make recip-check` | the model's self-tests and the exhaustive reciprocal check |
 | `make checks`, `make checks-damaged` | the project's own checks, and each of them on a damaged input, which must fail |
 | `make ci` | the checks of every landing |
@@ -63,9 +73,8 @@ placement, the placed-design checks (unconstrained endpoints, constraints that m
 macros, supplies), `signoff run --early` on the placed database and the floorplan and scan
 check, also on two damaged copies that it must reject. CI places without the timing-driven
 passes (`PLACE_TIMING_DRIVEN=0`), which take 17 of the placement's 22 minutes and change
-nothing that its checks read. Even so CI takes about 26 minutes against the aim of 20 (a
-rehearsal on a clean clone with an empty HOME took 25 min 49 s, and 40 min 41 s at commit
-`e63ee63` on a machine busy with two routing runs).
+nothing that its checks read. Even so CI takes about 37 minutes against the aim of 20 (a rehearsal on a clean clone with an
+empty HOME took 37 min 29 s at commit `d5f816e`, beside a routing run).
 
 `LANES` (3 to 5) overrides the lane count and `THREADS` the thread count of every tool, for
 example `make synth LANES=4 THREADS=4`.
@@ -80,39 +89,35 @@ NumPy. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7` and nothing of it
 
 The open items with their figures are in [signoff/pending](signoff/pending).
 
-Run 7 missed these, with the cause where it is known:
-
-- **Idle power**: 16.5% of the sustained-workload figure against 15%. The clock tree is
-  3.3 mW of the 4.6 mW idle figure. The tree builder used BUFx16f for 2,194 of its 3,238
-  buffers, and the registers that have no clock gate add 1.2 mW of clock-pin power. The next
-  tree is to be built from smaller buffers, and the free-running register groups gated.
-- **`rtl` check**: 12,971 of 20,572 registers' next states differ from the RTL, 11,472 of them
-  registers behind the lanes' RTL clock-gate instances. Outputs, clocks, resets and macro
-  inputs are proved equal, the final netlist is proved equal to the synthesized one, and the
-  bench passes on the final netlist, so no functional fault has been seen. The cause is not
-  found yet.
-- About 16,300 hold delay cells (HB4xp67) were added after the tree, with a hold margin of
-  15 ps and the scan hops included: a sixth of the standard cells. Their area and leakage are
-  counted in every figure above.
+- **Hold at the fast corner**: -4.1 ps on five endpoints after detailed routing (run 8). The
+  ECO stage could not repair it yet: delay cells with an incremental reroute made the router
+  rework every net, and swaps to a slower threshold voltage upset setup. The routed database
+  passes through (run 8 record).
+- **`rtl` check**: 9,226 of 20,713 registers. The clock-gate cause is fixed; register arrays
+  still lose their element names in synthesis. The fix passes the check on the synthesized
+  netlist and is on the branch `synth-names`, not yet through the flow.
+- **Timing models**: up to 11.7 ps from flat timing at the slow corner on run 7's views,
+  against a 5 ps tolerance, from the lumped pin capacitance that a clock port's driver sees.
+- **Whole sign-off run and views of run 8**: the run was started after routing; what it had
+  finished at landing is in the run record. The views, the release run and release 1.0 wait
+  for a closed design.
+- **Idle power** on the routed database of run 8 is not measured yet (10.0% on the tree's
+  database with placement parasitics).
 
 Other known weaknesses:
 
-- CI takes about 26 minutes against the aim of 20, most of it in global placement and the
+- CI takes about 37 minutes against the aim of 20, most of it in global placement and the
   mutant runs.
-- One mutant of the 30 drawn survives: the clock of one operand word's clock gate inverted.
-  In a zero-delay simulation that word is then written half a cycle early, and no operation
-  reads a word in the cycle it is written, so no port shows it. No test can catch it short of
-  a timed simulation.
-- The FMA's sticky logic for an addend far below the product is reached by only two directed
-  triangles (the end of the rounding set), which catch the three faults made by hand there; the
-  random case sets alone do not reach it.
-- With a random start (`+verilator+rand+reset`), the SRAM wrappers' one-access assertion and a
-  lane assertion fire on the first clock edge, before the synchronized reset has acted. The
-  signoff bench starts from zeros and is not affected.
+- Two mutants of the 30 drawn survive: a bank read enable stuck at 1 and an SRAM enable stuck
+  at 1. Each adds RAM reads whose data nothing uses, so no port shows them.
+- The clock-gate checker reaches inside the design, which sign-off's bench may not, so it is in
+  the project's own bench builds only and cannot catch a clock-gate mutant in sign-off's runs.
+- `make lint-memory` warns that the crossbar's request clock hides the
+  port entries' clock of the same name (VARHIDDEN); renaming it changes the netlist, so it waits
+  for the next rebuild.
 - The top-level bench starts every flop at zero, so a gate that would miss the power-up reset
-  cannot show there. The four-state check and the netlist runs from random starts in
-  `signoff` cover that case.
-- Setup margin is small: +18.9 ps at SS after routing, on the lanes' FMA and the bank write
-  data. Placement alone missed by 22.1 ps and the repair after the tree closed it.
-- The block is 87,665 cells after synthesis against the specification's estimate of 52,000, at
+  cannot show there. The four-state check, the random-start runs and the netlist runs from
+  random starts in `signoff` cover that case.
+- Setup margin is small: +18.5 ps at SS after routing.
+- The block is 87,859 cells after synthesis against the specification's estimate of 52,000, at
   the smallest lane count.
