@@ -184,9 +184,9 @@ from its misses. Each row names the run or test that shows where it stands.
      - high
      - The RTL clock gate is a latch and an AND, which synthesis maps to the kit cell, and
        each flop takes its register's own name. Still open: the arrays need mapping word by
-       word after elaboration (branch ``synth-names``, not yet through the flow).
-     - Run 8 (``signoff --only rtl``: 9,226 of 20,713 fail); the synthesized netlist of
-       ``synth-names`` passes
+       word after elaboration (the change is in the run 8 record, not yet through the flow).
+     - Run 8 (``signoff --only rtl``: 9,226 of 20,713 fail); the synthesized netlist with the
+       change passes
    * - C2
      - Idle power was 16.5% of the workload figure: 1,079 flops ran on the free clock and
        the free part of the tree was 505 buffers, 105 of them BUFx16f.

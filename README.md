@@ -7,7 +7,7 @@ about 88,000 cells and ten SRAM macros on ASAP7, built for a 1,111 ps core clock
 seven-layer stack (M1 to M7), with three FP32 FMA setup lanes, a triangle-constant unit, four
 plane banks and four interpolator ports.
 
-<img src="runs/07_routed.png" width="200" alt="routed plane_setup, lanes west, bank column east, staging macros on the west edge">
+<img src="runs/08_routed.png" width="200" alt="routed plane_setup, lanes west, bank column east, staging macros on the west edge">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with their tests are in
@@ -95,7 +95,7 @@ The open items with their figures are in [signoff/pending](signoff/pending).
   passes through (run 8 record).
 - **`rtl` check**: 9,226 of 20,713 registers. The clock-gate cause is fixed; register arrays
   still lose their element names in synthesis. The fix passes the check on the synthesized
-  netlist and is on the branch `synth-names`, not yet through the flow.
+  netlist; the change is in the run 8 record, not yet through the flow.
 - **Timing models**: up to 11.7 ps from flat timing at the slow corner on run 7's views,
   against a 5 ps tolerance, from the lumped pin capacitance that a clock port's driver sees.
 - **Whole sign-off run and views of run 8**: the run was started after routing; what it had
