@@ -4,7 +4,9 @@ Run 8: gated idle groups, the smaller tree and scan chains in clock-branch order
 The RTL and flow of commit ``a698ad3`` from an empty build folder in a work tree of its own
 (``make place``, ``make cts``, ``make route``), at eight threads, and the ECO, finish and GDS
 stages of commit ``cc48d8a``, whose ECO script is the only flow file that changed in between.
-The whole ``signoff`` run was started on the final database afterwards (see the end).
+``signoff run signoff/plane_setup.toml -j 11 --record`` then ran on the final database and
+GDS beside ``make checks`` (not through ``make signoff``, whose views step was left out for
+time), and took 36 minutes.
 
 What changed from run 7, and why:
 
@@ -178,6 +180,44 @@ random runs, 88,253 cells. That synthesis has not been through the flow. Its cha
         dfflibmap -liberty $flop_lib {*}$synth_dont_use
         opt -fast
         abc -script $abc_script -D $clock_period_ps -constr $constraints {*}$abc_libs {*}$synth_dont_use
+
+Whole signoff run
+-----------------
+
+.. code-block:: text
+
+   OPEN  slack        37 of 39 items passed, 911 s
+           fail hold/func/FF: -0.002989 ns (at least 0), u_vertex_stage.vtx_ready_reg/QN to
+             u_triangle_constants.destination_stage[0][20]_reg/SI; 3 of 42334 endpoints miss
+   FAIL  clocks       14 of 16 items passed, 1777 s
+           fail slew/func/TT: 180.86 ps (at most 60), u_plane_store.record_fill[1]_reg/CLK;
+             62 of 20652 pins over
+   OPEN  rtl          5 of 6 items passed, 1980 s
+   SIGNOFF FAIL plane_setup (not signed off): 25 passed; failed: clocks; open: rtl, slack
+
+===========================  ==========  ==========
+Figure                       Run 7       Run 8
+===========================  ==========  ==========
+Setup, func, SS              +18.9 ps    +18.5 ps
+Hold, func, FF               +7.2 ps     -3.0 ps
+Clock skew                   76 ps       121 ps
+Port skew                    26 ps       41 ps
+Clock slew                   46 ps       181 ps
+Cells after routing          109,833     93,542
+Hold cells                   16,280      1,445
+Idle power (own check)       16.5%       10.0%
+Total power                  73.8 mW     69.5 mW
+IR drop                      1.56%       1.08%
+DRC beyond stock classes     0           0
+===========================  ==========  ==========
+
+The tree of run 8 fixed idle power and the hold cells but brought a clock slew miss, which run
+7's tree did not have, and a wider skew. Its leaves may be BUFx4 with up to 30 sinks within
+80 um, which is the likely cause of the slew; the leaves involved were not read before the
+landing. Own checks on the final database: four-state pass, SLVT 2.49% (2,327 of 93,542),
+idle power 10.0% (2.402 of 23.986 mW, clock group 1.899 mW), track table (power 4.7, 12.9 and
+5.5%, signals 13.1, 2.2 and 3.0% of M5, M6 and M7), and the scan shift through every chain in
+its new order from ``build/cts/chains.txt`` passes.
 
 Picture
 -------

@@ -14,7 +14,7 @@ Run  Commit    Stage reached        WNS     TNS        Hold    Overflow  DRC    
 5    17ef349   global route         -17.1   -35        -1.8    0         n/a    37,036      `05_clock_tree_global_route.rst`
 6    1fa7fd6   GDS, signoff         +18.6   0          +6.4    0         0      37,036      `06_first_routed_pass.rst`
 7    67512cf   GDS, signoff         +18.9   0          +7.2    0         0      37,036      `07_routed_frozen_rtl.rst`
-8    a698ad3   detailed route, ECO  +18.5   0          -4.1    0         0      37,036      `08_gated_tree_scan_order.rst`
+8    a698ad3   GDS, signoff         +18.5   0          -4.1    0         0      37,036      `08_gated_tree_scan_order.rst`
 ===  ========  ===================  ======  =========  ======  ========  =====  ==========  ===================================
 
 Run 1 is timed with fanout buffered and no wires. Runs 2 and 3 use ideal clocks and

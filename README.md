@@ -16,34 +16,36 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 The design is **not signed off**. Run 8 (the RTL and flow of commit `a698ad3`, with the ECO,
-finish and GDS stages of `cc48d8a`) is routed at full size on M1 to M7. Its hold misses at the
-fast corner were not repaired, the `rtl` check still fails on register arrays, and the whole
-`signoff` run on it is recorded below as far as it had run at landing. The misses are listed
-under Open below and in [signoff/pending](signoff/pending) with their figures. Run 7 (commit
-`67512cf`) is the last run with a complete whole `signoff` run. Figures come from the runs in
-[runs/](runs/runs.rst).
+finish and GDS stages of `cc48d8a`) is routed at full size on M1 to M7 and had a whole
+`signoff` run in both modes at every corner, recorded in [runs/signoff.csv](runs/signoff.csv):
+SIGNOFF FAIL, with the clock slew failing and hold at the fast corner and the `rtl` check open.
+The misses are listed under Open below and in [signoff/pending](signoff/pending) with their
+figures. Figures come from the runs in [runs/](runs/runs.rst).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1,111 ps at SS, 5% OCV, 25 ps uncertainty | flow, extracted: setup +18.5 ps at SS, TNS 0 | run 8 |
-| Hold at FF, 8 ps uncertainty | flow, extracted: **-4.1 ps** at FF (TNS -14.9 ps, five endpoints), -1.7 ps at SS: missed | run 8 |
-| Scan shift at 100 MHz | signoff, shift: setup +795.6 ps at SS, hold +7.2 ps at FF | run 7 (timing rerun) |
+| Core clock 1,111 ps at SS, 5% OCV, 25 ps uncertainty | signoff, func: setup +18.5 ps at SS (+236.9 at TT, +313.5 at FF), TNS 0 | run 8 |
+| Hold at FF, 8 ps uncertainty | signoff, func and shift: **-3.0 ps** at FF (3 of 42,334 endpoints, -5.7 ps in all): missed; +5.7 at SS, +3.8 at TT | run 8 |
+| Scan shift at 100 MHz | signoff, shift: setup +815.4 ps at SS (+874.1 at TT, +906.0 at FF); hold as in func | run 8 |
 | Throughput, `triangle_cycles` x `lanes` at most 368 | 117.15 x 3 = 351 | bench, workload |
 | FMA loop at most 6 cycles | 6, asserted in `setup_lane` | bench |
 | Request-to-plane latency at most 5 cycles | 5 | bench, latency |
 | Reciprocal within one ulp | 1 ulp worst over all 2^23 mantissas | `make recip-check` |
 | About 52,000 cells, LANES 3 to 5 | 87,859 cells synthesized at LANES = 3 (the smallest) | run 8 |
 | 2:1 outline at 52% starting utilization | die 140.40 x 276.48 um (38,818 um2, goal at most 38,820), core 136.08 x 272.16 um; 52.9% placed | run 8 |
-| SLVT at most 28% of cells | 2.12% (2,328 of 109,833) routed | run 7, `make checks` |
-| Static IR drop within 3% | 1.36% on VDD (9.5 mV), 1.56% on VSS (10.9 mV), fed over the M7 straps | run 7 |
-| Idle power at most 15% of the workload figure | 10.0% (2.399 of 23.951 mW, typical corner) on the tree's database with placement parasitics; 16.5% in run 7 | run 8, `make idle-power` |
-| Signals and power on M1 to M7 | nothing above M7; power takes 4.7%, 12.9% and 5.5% of the M5, M6 and M7 tracks, signals 12.7%, 2.7% and 2.5% | run 7, `make checks` |
-| DRC and LVS, no class of error beyond a stock block's | router 0 markers (run 8); DRC 0 markers beyond the stock classes, LVS clean (run 7) | runs 7 and 8 |
+| SLVT at most 28% of cells | 2.49% (2,327 of 93,542) routed | run 8, `make checks` |
+| Static IR drop within 3% | 1.08% (7.5 mV), fed over the M7 straps | run 8 |
+| Idle power at most 15% of the workload figure | 10.0% (2.402 of 23.986 mW, typical corner, routed; clock group 1.899 mW of the idle figure); 16.5% in run 7 | run 8, `make checks` |
+| Signals and power on M1 to M7 | nothing above M7; power takes 4.7%, 12.9% and 5.5% of the M5, M6 and M7 tracks, signals 13.1%, 2.2% and 3.0% | run 8, `make checks` |
+| DRC and LVS, no class of error beyond a stock block's | DRC 0 markers beyond the stock classes (23,026 stock markers); router 0; LVS passes | run 8 |
 
 The clock tree of run 8 reaches the registers between 386 and 531 ps at the slow corner (mean
-441 ps, gated groups' means from 407 to 481 ps), with 2,722 buffers, and the hold repairs
-added 1,445 cells (1,345 after the tree, 100 at global route), 1.5% of the standard cells,
-against about 16,300 in run 7 (`make clock-report`, placement parasitics).
+441 ps, gated groups' means from 407 to 481 ps) with 2,722 buffers (`make clock-report` on the
+tree's database). `signoff` gives a clock skew of 121 ps, a port skew of 41 ps and a clock slew
+of 181 ps, which fails the 60 ps limit on 62 register pins. The hold repairs added 1,445 cells
+(1,345 after the tree, 100 at global route), 1.5% of the standard cells, against about 16,300
+in run 7. The block is 93,542 cells after routing (15,303 um2), total power 69.5 mW at the
+workload (44.9 mW of it the SRAMs' estimate).
 
 ## Build and test
 
@@ -98,11 +100,10 @@ The open items with their figures are in [signoff/pending](signoff/pending).
   netlist; the change is in the run 8 record, not yet through the flow.
 - **Timing models**: up to 11.7 ps from flat timing at the slow corner on run 7's views,
   against a 5 ps tolerance, from the lumped pin capacitance that a clock port's driver sees.
-- **Whole sign-off run and views of run 8**: the run was started after routing; what it had
-  finished at landing is in the run record. The views, the release run and release 1.0 wait
-  for a closed design.
-- **Idle power** on the routed database of run 8 is not measured yet (10.0% on the tree's
-  database with placement parasitics).
+- **Clock slew**: 181 ps against 60 on 62 register clock pins at TT, new with run 8's tree
+  (leaves of up to 30 sinks within 80 um, BUFx4 allowed); run 7 gave 46 ps.
+- **Views and release**: run 8's views, the release run and release 1.0 were not made this
+  time; the hand-off views and their checks were run on run 7's database.
 
 Other known weaknesses:
 
