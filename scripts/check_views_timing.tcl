@@ -20,17 +20,7 @@ if {[get_lib_cells -quiet */plane_setup] eq "" || [get_cells -quiet u_block] eq 
 }
 read_sdc $out/top_$corner.sdc
 
-# Same measure as the flat side
-proc port_slack {port direction} {
-    set side [expr {$direction eq "input" ? "-from" : "-to"}]
-    set worst ""
-    foreach end [find_timing_paths $side $port -path_delay max -group_path_count 1 -sort_by_slack] {
-        if {[$end is_path_delay]} continue
-        set slack [expr {[$end slack] * 1e12}]
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
-    }
-    return [expr {$worst eq "" ? "none" : [format %.2f $worst]}]
-}
+source scripts/port_slack.tcl
 
 # Comparison by port group
 set channel [open $out/flat_$corner.txt r]
