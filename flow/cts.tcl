@@ -1,6 +1,7 @@
 # Clock tree and post-tree timing repair
 
 source flow/settings.tcl
+source flow/clock_branches.tcl
 set out build/cts
 file mkdir $out
 set_thread_count $threads
@@ -60,19 +61,9 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 # 50 um away, u_plane_store.record_fill[1]_reg 117 um from the rest of its leaf), and that wire
 # slows the whole leaf (181 ps at the far pin, 61 ps at its neighbours). Such a flop moves to
 # the nearest leaf of the same branch (the same gate or port above the buffers), or, with none
-# near, to a new BUFx4 beside it fed from its old leaf buffer's input.
-proc branch_root {net} {
-    while {[llength [$net getBTerms]] == 0} {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
-        set net [[$driver findITerm A] getNet]
-    }
-    return [$net getName]
-}
-
+# near, to a new BUFx4 beside it. The new buffer is fed from the input of the nearest leaf that
+# clocks only flops. The tree builder clusters some free flops with the clock gates' pins, and in
+# run 9 a buffer fed from such a leaf's input clocked vtx_ready_reg 132 ps before the mean.
 proc leaf_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -89,6 +80,7 @@ proc distance_um {inst_a inst_b} {
 }
 
 set leaves_by_root [dict create]
+set register_leaves_by_root [dict create]
 set outliers {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -102,8 +94,13 @@ foreach net [$block getNets] {
         }
     }
     if {![llength $flops]} continue
-    set root [branch_root $net]
+    set root [clock_root $net]
     dict lappend leaves_by_root $root $buffer
+    set gates 0
+    foreach iterm [$net getITerms] {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} { incr gates }
+    }
+    if {$gates == 0} { dict lappend register_leaves_by_root $root $buffer }
     foreach iterm $flops {
         if {[distance_um [$iterm getInst] $buffer] > 40} { lappend outliers [list $iterm $buffer $root] }
     }
@@ -129,10 +126,21 @@ foreach outlier $outliers {
         incr moved
         continue
     }
+    set source_buffer $old_buffer
+    set source_distance Inf
+    if {[dict exists $register_leaves_by_root $root]} {
+        foreach buffer [dict get $register_leaves_by_root $root] {
+            set distance [distance_um $flop $buffer]
+            if {$distance < $source_distance} {
+                set source_buffer $buffer
+                set source_distance $distance
+            }
+        }
+    }
     set buffer [odb::dbInst_create $block $leaf_buffer clkbuf_outlier_$added]
     set net [odb::dbNet_create $block clknet_outlier_$added]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$old_buffer findITerm A] getNet]
+    [$buffer findITerm A] connect [[$source_buffer findITerm A] getNet]
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     lassign [$flop getLocation] x y
@@ -143,6 +151,52 @@ foreach outlier $outliers {
 }
 set outlier_report "leaf outliers over 40 um: [llength $outliers], $moved moved to a nearer leaf, $added on new leaf buffers"
 puts $outlier_report
+
+# Leaf buffers at their sinks
+# Some leaf buffers stood well away from their flops after the tree was built (run 9: a lane leaf
+# of 21 flops 30 um south of them, 60.9 ps of clock slew at the typical corner against
+# sign-off's 60 ps). Each buffer that drives only flops and gates goes to its sinks' centre.
+proc leaf_offsets {} {
+    set offsets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set buffer [leaf_driver $net]
+        if {$buffer eq "NULL"} continue
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+                set count -1
+                break
+            }
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+        if {$count < 1} continue
+        set x [expr {$sum_x / $count}]
+        set y [expr {$sum_y / $count}]
+        lassign [$buffer getLocation] buffer_x buffer_y
+        lappend offsets [list $buffer $x $y [ord::dbu_to_microns [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]]]
+    }
+    return $offsets
+}
+
+set centred 0
+set worst_offset 0.0
+foreach offset [leaf_offsets] {
+    lassign $offset buffer x y distance
+    set worst_offset [expr {max($worst_offset, $distance)}]
+    if {$distance <= 5} continue
+    $buffer setLocation $x $y
+    incr centred
+}
+set centre_report [format "leaf buffers moved to their sinks' centre: %d (worst offset before %.1f um)" $centred $worst_offset]
+puts $centre_report
 set tree_seconds [expr {[clock seconds] - $start}]
 
 # SRAM clock pins onto the register tree
@@ -203,6 +257,13 @@ foreach {pin root} $sram_pins {
 }
 detailed_placement
 global_connect
+set worst_offset 0.0
+set far 0
+foreach offset [leaf_offsets] {
+    set worst_offset [expr {max($worst_offset, [lindex $offset 3])}]
+    if {[lindex $offset 3] > 10} { incr far }
+}
+append centre_report [format ", after legalization %d over 10 um, worst %.1f um" $far $worst_offset]
 
 # Scan chains in clock-branch order
 # The chains were stitched by place before the tree existed, so most hops joined flops of
@@ -362,10 +423,127 @@ read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# Port registers onto the mean arrival
+# Sign-off measures port skew against the mean arrival of all of clk's flops, most of which sit
+# deep in the lanes' gated branches. The small gated branches of the plane store, the crossbar
+# and the stream's skid buffer came 55 to 72 ps early in run 9, so each gate above port
+# registers gets buffers in front of its clock pin until their mean lies within 25 ps of the
+# flops' mean. A free port register over 40 ps off moves to a leaf net of its own branch nearer
+# the mean, within 60 um.
+proc port_arrivals {registers} {
+    set result {}
+    foreach register $registers {
+        set name [lindex $register 0]
+        set pin [get_pins -of_objects [get_cells $name] -filter "name == CLK"]
+        lappend result [list $name [get_property $pin arrival_max_rise]]
+    }
+    return $result
+}
+
+proc branch_gate {inst} {
+    set root [[ord::get_db_block] findNet [clock_root [[$inst findITerm CLK] getNet]]]
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+set port_list [port_registers]
+set flop_mean [register_mean_arrival]
+lassign [port_skew $port_list $flop_mean] port_worst port_worst_name
+set port_report [list [format "port registers: %d, mean arrival of clk flops %.1f ps, worst port register %+.1f ps at %s" \
+    [llength $port_list] $flop_mean $port_worst $port_worst_name]]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delay_buffers 0
+set delayed_gates [dict create]
+for {set round 0} {$round < 6} {incr round} {
+    set by_gate [dict create]
+    foreach register $port_list {
+        lassign $register name arrival
+        set gate [branch_gate [sta::sta_to_db_inst [get_cells $name]]]
+        if {$gate ne "NULL"} { dict lappend by_gate [$gate getName] $arrival }
+    }
+    set added 0
+    dict for {gate_name arrivals} $by_gate {
+        set sum 0.0
+        foreach arrival $arrivals { set sum [expr {$sum + $arrival}] }
+        if {$flop_mean - $sum / [llength $arrivals] <= 25} continue
+        set gate [$block findInst $gate_name]
+        set clock_pin [$gate findITerm CLK]
+        set source [$clock_pin getNet]
+        set buffer [odb::dbInst_create $block $delay_master port_clkdelay_$delay_buffers]
+        set net [odb::dbNet_create $block port_clkdelaynet_$delay_buffers]
+        $net setSigType CLOCK
+        $clock_pin disconnect
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        $clock_pin connect $net
+        lassign [$gate getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        dict incr delayed_gates $gate_name
+        incr delay_buffers
+        incr added
+    }
+    if {!$added} break
+    estimate_parasitics -placement
+    set port_list [port_arrivals $port_list]
+}
+dict for {gate_name count} $delayed_gates {
+    lappend port_report "$count delay buffers in front of $gate_name"
+}
+
+set leaf_drivers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffer [leaf_driver $net]
+    if {$buffer eq "NULL"} continue
+    set gates 0
+    foreach iterm [$net getITerms] {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} { incr gates }
+    }
+    if {$gates} continue
+    set arrival [get_property [get_pins "[$buffer getName]/Y"] arrival_max_rise]
+    lappend leaf_drivers [list $net $buffer $arrival [clock_root $net]]
+}
+set port_moved 0
+foreach register $port_list {
+    lassign $register name arrival
+    if {abs($arrival - $flop_mean) <= 40} continue
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    if {[branch_gate $inst] ne "NULL"} continue
+    set clock_pin [$inst findITerm CLK]
+    set root [clock_root [$clock_pin getNet]]
+    set best ""
+    foreach candidate $leaf_drivers {
+        lassign $candidate candidate_net driver driver_arrival candidate_root
+        # The leaf's own wire adds about 10 ps to its buffer's output arrival.
+        if {$candidate_root ne $root || abs($driver_arrival + 10 - $flop_mean) > 25} continue
+        set distance [distance_um $inst $driver]
+        if {$distance <= 60 && ($best eq "" || $distance < [lindex $best 1])} { set best [list $candidate_net $distance] }
+    }
+    if {$best eq ""} continue
+    $clock_pin disconnect
+    $clock_pin connect [lindex $best 0]
+    incr port_moved
+}
+if {$port_moved} { estimate_parasitics -placement }
+set port_list [port_arrivals $port_list]
+set flop_mean [register_mean_arrival]
+lassign [port_skew $port_list $flop_mean] port_worst port_worst_name
+lappend port_report "$port_moved free port registers moved to a leaf nearer the mean"
+lappend port_report [format "after balancing: mean arrival of clk flops %.1f ps, worst port register %+.1f ps at %s" \
+    $flop_mean $port_worst $port_worst_name]
+puts [join $port_report "\n"]
+
 set file [open $out/cts.rpt w]
 puts $file [join $sram_report "\n"]
 puts $file $outlier_report
+puts $file $centre_report
 puts $file $scan_report
+puts $file [join $port_report "\n"]
 foreach corner {slow fast} {
     puts $file [format "before repair, %s: setup %.1f ps (total %.1f ps), hold %.1f ps (total %.1f ps)" $corner \
         [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \

@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 
 source flow/settings.tcl
+source flow/clock_branches.tcl
 set out build/eco
 file mkdir $out
 set_thread_count $threads
@@ -32,49 +33,6 @@ foreach corner {slow fast} {
     read_spef -corner $corner build/route/plane_setup.spef
 }
 
-# Port registers and their clock arrivals
-# Sign-off holds every register on a path from or to a port within 5% of the period (55.5 ps) of
-# their mean arrival at the slow corner. These are the registers at the end of a path from a stream
-# or interpolator input, or at the start of a path to such an output, clock gates aside.
-proc port_registers {} {
-    set names [dict create]
-    set inputs [get_ports {vtx_* ip*} -filter "direction == input"]
-    set outputs [get_ports {vtx_* ip*} -filter "direction == output"]
-    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-                      -unique_paths_to_endpoint] {
-        dict set names [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
-    }
-    foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1000] {
-        set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
-        if {$cell ne ""} { dict set names [get_full_name $cell] 1 }
-    }
-    set registers {}
-    foreach name [dict keys $names] {
-        set cell [get_cells $name]
-        if {[string match ICG* [get_property $cell ref_name]]} continue
-        set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
-        if {$pin eq ""} continue
-        lappend registers [list $name [get_property $pin arrival_max_rise]]
-    }
-    return $registers
-}
-
-proc port_skew {registers} {
-    set sum 0.0
-    foreach register $registers { set sum [expr {$sum + [lindex $register 1]}] }
-    set mean [expr {$sum / [llength $registers]}]
-    set worst 0.0
-    set worst_name ""
-    foreach register $registers {
-        lassign $register name arrival
-        if {abs($arrival - $mean) > abs($worst)} {
-            set worst [expr {$arrival - $mean}]
-            set worst_name $name
-        }
-    }
-    list $mean $worst $worst_name
-}
-
 set file [open $out/eco.rpt w]
 set misses 0
 foreach corner {slow fast} {
@@ -88,8 +46,9 @@ foreach corner {slow fast} {
 # and sign-off's.
 set port_limit 40.0
 set port_registers [port_registers]
-lassign [port_skew $port_registers] port_mean port_worst port_worst_name
-puts $file [format "before, port registers: %d, mean arrival %.1f ps, worst %+.1f ps at %s" \
+set port_mean [register_mean_arrival]
+lassign [port_skew $port_registers $port_mean] port_worst port_worst_name
+puts $file [format "before, port registers: %d, mean arrival of clk flops %.1f ps, worst %+.1f ps at %s" \
     [llength $port_registers] $port_mean $port_worst $port_worst_name]
 if {abs($port_worst) > $port_limit} { incr misses }
 close $file
@@ -139,18 +98,6 @@ global_route -start_incremental
 # A late register moves to the nearest clock net of its own branch (below the same gate or port)
 # whose driver is within 80 um and reaches its output up to 40 ps before the mean. Early registers of one net
 # get a BUFx4 of their own in front of them, about 30 ps at the slow corner.
-proc clock_root {net} {
-    while {[llength [$net getBTerms]] == 0} {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
-        set net [[$driver findITerm A] getNet]
-    }
-    return [$net getName]
-}
-
 set drivers {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -457,8 +404,9 @@ foreach corner {slow fast} {
         [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
         [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
 }
-lassign [port_skew [port_registers]] port_mean port_worst port_worst_name
-puts $file [format "after, port registers: mean arrival %.1f ps, worst %+.1f ps at %s" $port_mean $port_worst $port_worst_name]
+set port_mean [register_mean_arrival]
+lassign [port_skew [port_registers] $port_mean] port_worst port_worst_name
+puts $file [format "after, port registers: mean arrival of clk flops %.1f ps, worst %+.1f ps at %s" $port_mean $port_worst $port_worst_name]
 puts $file "port registers moved: $port_moved, buffers in front of early ones: $port_buffers"
 puts $file "hold delay cells added by hand: $mends, rerouted nets: $changed, neighbour nets unrouted: $neighbours, routes again after DRT-1231: $access_retries, detailed route markers: $markers"
 puts $file [format "run time: repair %d s, detailed route %d s" $repair_seconds $detailed_seconds]

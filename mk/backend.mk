@@ -18,7 +18,7 @@ BACKEND_TIME := /usr/bin/time -f "%C: %e s, %M kB"
 .PHONY: cts route eco finish gds views signoff
 
 cts: $(CTS_ODB)
-$(CTS_ODB): $(PLACE_ODB) $(FUNC_SDC) flow/cts.tcl flow/settings.tcl
+$(CTS_ODB): $(PLACE_ODB) $(FUNC_SDC) flow/cts.tcl flow/clock_branches.tcl flow/settings.tcl
 	mkdir -p $(@D)
 	$(BACKEND_TIME) $(BACKEND_OPENROAD) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -n 20 $(@D)/cts.log; exit 1; }
 	cat $(@D)/cts.rpt
@@ -30,7 +30,7 @@ $(ROUTE_ODB): $(CTS_ODB) flow/route.tcl
 	cat $(@D)/route.rpt
 
 eco: $(ECO_ODB)
-$(ECO_ODB): $(ROUTE_ODB) flow/eco.tcl
+$(ECO_ODB): $(ROUTE_ODB) flow/eco.tcl flow/clock_branches.tcl
 	mkdir -p $(@D)
 	$(BACKEND_TIME) $(BACKEND_OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -n 20 $(@D)/eco.log; exit 1; }
 	cat $(@D)/eco.rpt
