@@ -46,7 +46,7 @@ proc register_mean_arrival {} {
     set sum 0.0
     set count 0
     foreach pin [all_registers -clock clk -clock_pins] {
-        if {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock} continue
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
         set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
         incr count
     }

@@ -61,9 +61,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 # 50 um away, u_plane_store.record_fill[1]_reg 117 um from the rest of its leaf), and that wire
 # slows the whole leaf (181 ps at the far pin, 61 ps at its neighbours). Such a flop moves to
 # the nearest leaf of the same branch (the same gate or port above the buffers), or, with none
-# near, to a new BUFx4 beside it. The new buffer is fed from the input of the nearest leaf that
-# clocks only flops. The tree builder clusters some free flops with the clock gates' pins, and in
-# run 9 a buffer fed from such a leaf's input clocked vtx_ready_reg 132 ps before the mean.
+# near, to a new BUFx4 beside it. A flop's new buffer is fed from the input of the nearest leaf
+# that clocks only flops, since the tree builder clusters some free flops with the clock gates'
+# pins, and in run 9 a buffer fed from such a leaf's input clocked vtx_ready_reg 132 ps before
+# the mean. A gate's new buffer stays at its old leaf's level.
 proc leaf_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -128,7 +129,8 @@ foreach outlier $outliers {
     }
     set source_buffer $old_buffer
     set source_distance Inf
-    if {[dict exists $register_leaves_by_root $root]} {
+    set is_gate [string match ICG* [[$flop getMaster] getName]]
+    if {!$is_gate && [dict exists $register_leaves_by_root $root]} {
         foreach buffer [dict get $register_leaves_by_root $root] {
             set distance [distance_um $flop $buffer]
             if {$distance < $source_distance} {
@@ -568,6 +570,26 @@ repair_timing -hold -hold_margin 6 -verbose
 set_dont_use $flow_dont_use
 set hold_seconds [expr {[clock seconds] - $start}]
 
+# Slow leaves
+# A leaf whose flops see over 50 ps of clock slew at the slow corner gets a BUFx16f driver. In
+# run 9 the worst estimate here was 58.9 ps, and sign-off read 60.9 ps at the typical corner.
+estimate_parasitics -placement
+set strong_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set upsized [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= 50} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} continue
+    set driver [leaf_driver [[$inst findITerm CLK] getNet]]
+    if {$driver eq "NULL" || [[$driver getMaster] getName] ne "BUFx12_ASAP7_75t_L"} continue
+    dict set upsized [$driver getName] $driver
+}
+dict for {name driver} $upsized {
+    $driver swapMaster $strong_buffer
+}
+set upsize_report "leaf buffers over 50 ps of clock slew made BUFx16f: [dict size $upsized]"
+puts $upsize_report
+
 # Legalization
 detailed_placement
 optimize_mirroring
@@ -603,6 +625,7 @@ foreach pin [all_registers -clock_pins] {
     }
     if {$slew > 50} { incr slow_pins }
 }
+puts $file $upsize_report
 puts $file [format "clock slew at registers: worst %.1f ps at %s, %d pins over 50 ps" $worst_slew $worst_pin $slow_pins]
 set buffers 0
 foreach inst [$block getInsts] {

@@ -83,8 +83,9 @@ reason = "the scan chains are stitched after synthesis and drive scan_out, which
 
 # Merged product bits
 [[retimed]]
-registers = ["gen_lane[1].u_setup_lane.u_fma.stage2_product_sum", "u_triangle_constants.u_fma.stage2_product_sum"]
-reason = "synthesis keeps 51 of the 75 stage-2 carry-save sum bits in every FMA (bits 50 to 72 and 74, the sign-extension part, have no flop of their own in the netlist), and the rtl check pairs them in lanes 0 and 2 but not in these two copies"
+registers = ["gen_lane[0].u_setup_lane.u_fma.stage2_product_sum", "gen_lane[1].u_setup_lane.u_fma.stage2_product_sum",
+             "gen_lane[2].u_setup_lane.u_fma.stage2_product_sum", "u_triangle_constants.u_fma.stage2_product_sum"]
+reason = "synthesis keeps 51 of the 75 stage-2 carry-save sum bits in every FMA (bits 50 to 72 and 74, the sign-extension part, have no flop of their own in the netlist), and the rtl check pairs the remaining bits with a different FMA copy from run to run"
 
 # Structure
 [[allow]]
