@@ -340,9 +340,24 @@ part alone drew 3.3 of the 4.6 mW idle figure. Leaves of 30 sinks within 80 um (
 the free part, but a few flops were left on a leaf far from its buffer (one 117 um away), and
 that wire slowed the whole leaf past the 60 ps clock slew limit. After the tree, every flop or
 gate more than 40 um from its leaf buffer moves to the nearest leaf of the same branch within
-25 um, or to a new BUFx4 beside it. Smaller leaves of 20 sinks were tried and dropped, because
-they put an extra level under the lanes' gates and left hold misses that setup could not pay
-for.
+25 um, or to a new BUFx4 beside it. A flop's new buffer is fed from the input of the nearest
+leaf that clocks only flops, and a gate's from its old leaf's input, so that neither changes
+level. Every leaf buffer then goes to the centre of its sinks, since some stood up to 37 um
+away after the tree (run 9: a lane leaf 30 um from its 21 flops reached 60.9 ps of clock slew).
+After the repairs, a leaf whose flops estimate over 50 ps of slew at the slow corner gets a
+BUFx16f. Smaller leaves of 20 sinks were tried and dropped, because they put an extra level
+under the lanes' gates and left hold misses that setup could not pay for.
+
+Sign-off holds each port register within 55.5 ps (5% of the period) of the mean arrival of
+all ``clk`` flops, and most flops sit deep in the lanes' gated branches. The small gated
+branches at the block's edges (the plane store's count and state groups, the stream's skid
+buffer, the crossbar's request and port groups) are shallow, and in run 9 they came 52 to
+72 ps early. After the tree, each gate above port registers gets a BUFx2 in front of its
+clock pin, one round at a time, until its port registers' mean lies within 25 ps of the
+flops' mean. A free port register more than 40 ps off moves to a leaf of its own branch
+nearer the mean. In run 10 this took nine buffers in front of six gates and moved two
+registers, and the worst port register went from -128.9 to +35.6 ps of the mean at the slow
+corner after the tree.
 
 The tree is built after placement. The macros' clock pins are taken off the net before the
 tree is built and hung on the register tree next to a nearby clock gate afterwards, so
