@@ -42,9 +42,10 @@ foreach corner {slow fast} {
         $setup [sta::total_negative_slack -max -corner $corner] $hold [sta::total_negative_slack -min -corner $corner]]
     if {$setup < 0 || $hold < 0} { incr misses }
 }
-# The limit is 55.5 ps, and 40 ps leaves room for the difference between this session's figures
-# and sign-off's.
-set port_limit 40.0
+# The limit is 55.5 ps. This session reads an early port register up to 10 ps further from the
+# mean than sign-off does (run 9: vtx_ready_reg at -142.5 ps here, -132.3 ps in sign-off), so
+# the stage acts from 50 ps.
+set port_limit 50.0
 set port_registers [port_registers]
 set port_mean [register_mean_arrival]
 lassign [port_skew $port_registers $port_mean] port_worst port_worst_name
