@@ -52,6 +52,16 @@ lassign [port_skew $port_registers $port_mean] port_worst port_worst_name
 puts $file [format "before, port registers: %d, mean arrival of clk flops %.1f ps, worst %+.1f ps at %s" \
     [llength $port_registers] $port_mean $port_worst $port_worst_name]
 if {abs($port_worst) > $port_limit} { incr misses }
+
+# Signal slew against 290 ps
+# The cells allow 320 ps. In run 10 sign-off read 331 ps at the fast corner on the 110 loads of
+# a placement buffer's net in the crossbar, which the route stage's repair at global route had
+# left under the limit, so this stage repairs from 290 ps.
+set_max_transition 290 [current_design]
+tee -quiet -variable slew_text {report_check_types -max_slew -violators}
+set slew_pins [regexp -all {\(VIOLATED\)} $slew_text]
+puts $file "before, signal pins over 290 ps of slew: $slew_pins"
+if {$slew_pins > 0} { incr misses }
 close $file
 
 if {$misses == 0} {
@@ -163,6 +173,7 @@ dict for {net_name insts} $early_nets {
 }
 puts "port registers: $port_moved moved to an earlier clock net, $port_buffers buffers in front of early ones"
 
+repair_design -verbose
 repair_timing -setup -setup_margin 0 -verbose
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 6 -verbose
@@ -408,6 +419,8 @@ foreach corner {slow fast} {
 set port_mean [register_mean_arrival]
 lassign [port_skew [port_registers] $port_mean] port_worst port_worst_name
 puts $file [format "after, port registers: mean arrival of clk flops %.1f ps, worst %+.1f ps at %s" $port_mean $port_worst $port_worst_name]
+tee -quiet -variable slew_text {report_check_types -max_slew -violators}
+puts $file "after, signal pins over 290 ps of slew: [regexp -all {\(VIOLATED\)} $slew_text]"
 puts $file "port registers moved: $port_moved, buffers in front of early ones: $port_buffers"
 puts $file "hold delay cells added by hand: $mends, rerouted nets: $changed, neighbour nets unrouted: $neighbours, routes again after DRT-1231: $access_retries, detailed route markers: $markers"
 puts $file [format "run time: repair %d s, detailed route %d s" $repair_seconds $detailed_seconds]
