@@ -2,7 +2,18 @@
 
 source flow/settings.tcl
 source flow/clock_branches.tcl
-set out build/eco
+# The stage runs in rounds (mk/backend.mk). The first reads the routed database and the route
+# stage's extraction; each later round reads the round before it, with that round's extraction
+# after its reroute, and is run only when that round's own timing still misses.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round == 1} {
+    set input_odb build/route/plane_setup.odb
+    set input_spef build/route/plane_setup.spef
+} else {
+    set input_odb build/eco/round[expr {$eco_round - 1}]/plane_setup.odb
+    set input_spef build/eco/round[expr {$eco_round - 1}]/after.spef
+}
+set out build/eco/round$eco_round
 file mkdir $out
 set_thread_count $threads
 
@@ -13,7 +24,7 @@ foreach corner {slow fast} {
         read_liberty -corner $corner $lib
     }
 }
-read_db build/route/plane_setup.odb
+read_db $input_odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
@@ -30,7 +41,7 @@ set block [ord::get_db_block]
 # route below would then find them missing on every net (run 8: 1,289,384 markers in its first
 # pass), so the route stage's own extraction is read instead.
 foreach corner {slow fast} {
-    read_spef -corner $corner build/route/plane_setup.spef
+    read_spef -corner $corner $input_spef
 }
 
 set file [open $out/eco.rpt w]
@@ -67,10 +78,11 @@ close $file
 if {$misses == 0} {
     # Nothing to repair, so the routed database passes through unchanged.
     # The copy keeps the source's time in whole seconds, which make would take as out of date.
-    file copy -force build/route/plane_setup.odb $out/plane_setup.odb
+    file copy -force $input_odb $out/plane_setup.odb
     file mtime $out/plane_setup.odb [clock seconds]
     set file [open $out/eco.rpt a]
     puts $file "no setup, hold or port skew miss, database unchanged"
+    puts $file "misses after: 0"
     close $file
     exit
 }
@@ -109,6 +121,10 @@ global_route -start_incremental
 # A late register moves to the nearest clock net of its own branch (below the same gate or port)
 # whose driver is within 80 um and reaches its output up to 40 ps before the mean. Early registers of one net
 # get a BUFx4 of their own in front of them, about 30 ps at the slow corner.
+# The first round balances every port register over 35 ps off once the stage acts at all. A
+# later round serves the last few timing misses and touches the tree only where the worst
+# port register is over the limit.
+set balance_ports [expr {$eco_round == 1 || abs($port_worst) > $port_limit}]
 set drivers {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -123,6 +139,7 @@ foreach net [$block getNets] {
 set port_moved 0
 set early_nets [dict create]
 foreach register $port_registers {
+    if {!$balance_ports} break
     lassign $register name arrival
     set inst [sta::sta_to_db_inst [get_cells $name]]
     set clock_pin [$inst findITerm CLK]
@@ -424,4 +441,12 @@ puts $file "after, signal pins over 290 ps of slew: [regexp -all {\(VIOLATED\)} 
 puts $file "port registers moved: $port_moved, buffers in front of early ones: $port_buffers"
 puts $file "hold delay cells added by hand: $mends, rerouted nets: $changed, neighbour nets unrouted: $neighbours, routes again after DRT-1231: $access_retries, detailed route markers: $markers"
 puts $file [format "run time: repair %d s, detailed route %d s" $repair_seconds $detailed_seconds]
+# Misses left for another round
+set misses_after 0
+foreach corner {slow fast} {
+    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} { incr misses_after }
+}
+if {abs($port_worst) > $port_limit} { incr misses_after }
+if {[regexp -all {\(VIOLATED\)} $slew_text] > 0} { incr misses_after }
+puts $file "misses after: $misses_after"
 close $file

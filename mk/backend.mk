@@ -29,10 +29,24 @@ $(ROUTE_ODB): $(CTS_ODB) flow/route.tcl
 	$(BACKEND_TIME) $(BACKEND_OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -n 20 $(@D)/route.log; exit 1; }
 	cat $(@D)/route.rpt
 
+# The ECO runs in rounds, each on the database and extraction of the one before, until a round
+# ends with no miss in its own timing, or after ECO_ROUNDS rounds.
+ECO_ROUNDS ?= 3
 eco: $(ECO_ODB)
 $(ECO_ODB): $(ROUTE_ODB) flow/eco.tcl flow/clock_branches.tcl
+	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(BACKEND_TIME) $(BACKEND_OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -n 20 $(@D)/eco.log; exit 1; }
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    mkdir -p $(@D)/round$$round; \
+	    ECO_ROUND=$$round $(BACKEND_TIME) $(BACKEND_OPENROAD) flow/eco.tcl > $(@D)/round$$round/eco.log 2>&1 \
+	        || { tail -n 20 $(@D)/round$$round/eco.log; exit 1; }; \
+	    echo "round $$round" >> $(@D)/eco.rpt; \
+	    cat $(@D)/round$$round/eco.rpt >> $(@D)/eco.rpt; \
+	    grep -q "^misses after: " $(@D)/round$$round/eco.rpt || { echo "FAIL: round $$round gave no miss count"; exit 1; }; \
+	    last=$$round; \
+	    grep -q "^misses after: 0$$" $(@D)/round$$round/eco.rpt && break; \
+	done; \
+	cp $(@D)/round$$last/plane_setup.odb $@
 	cat $(@D)/eco.rpt
 
 finish: $(FINAL_ODB)
