@@ -57,9 +57,8 @@ Pins
 Every signal pin is a rectangle 0.024 um wide that reaches 0.3 um into the die from its
 edge. The tables give the centre of each pin along its edge, in um from the die's
 south-west corner, which is y on the west and east edges and x on the south edge. Within
-a bus the bits run from bit 0 upwards, so First is bit 0 and Last the top bit. Every core
-port is registered at the block edge, and the east edge follows the order of the
-interface document (East-edge pin order), with port n beside bank n.
+a bus the bits run from bit 0 upwards, so First is bit 0 and Last the top bit. The east edge
+follows the order of the interface document (East-edge pin order), with port n beside bank n.
 
 ======  =====  ====  ==========================================  =========================================
 Edge    Layer  Pins  Pitch (um)                                  Span (um)

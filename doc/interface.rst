@@ -3,7 +3,8 @@ Plane setup unit: interface
 
 The plane setup unit (``plane_setup``) takes post-clip triangles on a vertex stream and
 answers plane requests from four interpolators. Every core port is synchronous to ``clk``
-and registered at the block edge. The register block is an AHB-Lite slave on ``hclk``.
+and meets the port budgets of the integration notes (Timing budgets); a ready input such as
+``ip_tri_ready`` reaches its registers through a few gates in the cycle that it arrives. The register block is an AHB-Lite slave on ``hclk``.
 This document gives everything that is visible at the ports and registers, so that a
 testbench can be written from it together with the reference model in ``model/``.
 
