@@ -185,21 +185,28 @@ from its misses. Each row names the run or test that shows where it stands.
      - The RTL clock gate is a latch and an AND, which synthesis maps to the kit cell, each
        flop takes its register's own name, and the register arrays are mapped word by word
        right after elaboration, so their flops keep the element names.
-     - Run 9's whole ``signoff`` run, ``rtl``: 150 of 20,836 registers fail, all in lane 1's FMA behind 48 ``stage2_product_sum`` registers that synthesis leaves without a partner (open; 9,226 in run 8)
+     - Run 10's whole ``signoff`` run, ``rtl``: passes, 7 of 7 items; 20,747 of 20,840
+       registers proved, and 93 compare points behind the FMAs' merged ``stage2_product_sum``
+       bits (listed under ``[[retimed]]``) rest on 20,000 random cycles with no difference
+       (run 9: 150 registers failed; run 8: 9,226)
    * - C2
      - Idle power was 16.5% of the workload figure: 1,079 flops ran on the free clock and
        the free part of the tree was 505 buffers, 105 of them BUFx16f.
      - high
      - Gates on the groups that ran free, BUFx12 tree levels and leaves of up to 30 sinks.
-     - Run 9, ``make idle-power``: 10.9% on the routed database (run 8: 10.0%)
+     - Run 10, ``make idle-power``: 11.0% on the routed database (2.721 of 24.754 mW; run 9:
+       10.9%)
    * - C3
      - Hold repair added about 16,300 delay cells, because the scan chains hopped between
        leaf nets across a clock spread of 100 ps.
      - medium
      - Chains ordered by leaf net once the tree is built, and a hold margin of 6 ps after the
-       tree and 12 ps at global route.
-     - Run 9: 2,770 hops between leaf nets in place of 16,675, 2,263 hold buffers (995 after the tree, 1,268 at global route), 2.4% of the cells
-       (``make clock-report``)
+       tree and 12 ps at global route. Port branches balanced on the tree with delay buffers in
+       front of shallow gates.
+     - Run 10: 2,770 hops between leaf nets in place of 16,675; 1,866 hold buffers (533 after
+       the tree, 1,297 at global route, 36 in the ECO), 2.0% of the standard cells; register
+       arrivals 351.6 to 560.7 ps at SS after the tree (``make clock-report``); hold +6.5 ps at
+       FF in ``signoff``
    * - C4
      - The ECO stage had only passed a routed database through.
      - medium
@@ -208,12 +215,17 @@ from its misses. Each row names the run or test that shows where it stands.
        port registers on the tree, repairs hold, legalizes the new cells by script and
        reroutes the changed nets and their row neighbours.
      - Run 8's routed database: hold -4.1 to +4.3 ps at FF, 254 nets rerouted, 0 markers,
-       ``signoff`` DRC and LVS pass. Run 9: the reroute did not finish (DRT-1231 twice, then 673 markers), so the routed database went on unrepaired (run 9 record, section ECO)
+       ``signoff`` DRC and LVS pass. Run 9: the reroute did not finish. Run 10: two rounds on
+       the routed database (round 1: 139 pins over 290 ps of slew to none, 33 port clock
+       buffers, 35 hold buffers, hold -1.8 to -1.0 ps at FF; round 2: one hold buffer, +6.5 ps),
+       0 markers, and the whole ``signoff`` run passes with DRC and LVS (run 10 record, ECO)
    * - C5
      - Setup margin was +18.9 ps at SS, and a new tree moves every path.
      - medium
      - None needed beyond the flow's repairs.
-     - Run 9: +10.1 ps at SS in the whole ``signoff`` run (+24.0 ps in the flow's extraction)
+     - Run 10: +5.3 ps at SS in the whole ``signoff`` run, on ``ip_tri_ready`` into the plane
+       store's tag counts, whose gated branch carries two delay buffers for port skew (run 9:
+       +10.1 ps)
    * - C6
      - A clock-gate mutant survived, assertions fired from a random start before reset, and
        the FMA's far-addend sticky logic was reached by two directed triangles only.
@@ -247,16 +259,18 @@ Hand-off checks
      - The abstract's pins could differ from the routed database.
      - high
      - ``make check-views-pins`` compares name, edge, layer and place.
-     - ``check-views-pins`` and its damaged run, on run 9's views (not yet run)
+     - ``check-views-pins`` (755 pins match) and its damaged runs (a pin moved one track, the VSS
+       pin removed), on run 10's views
    * - H3
      - The timing models could disagree with flat timing at the ports.
      - high
      - The models carry the block's derates and its pins' slews, and each input net gives the
        flat driver-plus-wire delay less what the top's driver takes into the pin.
-     - ``check-views-timing`` at SS, TT and FF: not yet run on run 9's views (run 8's database: worst 2.52 ps
-       against 5, where run 7's views missed by 11.7)
+     - ``check-views-timing`` at SS, TT and FF on run 10's views: 751 ports within 5 ps, worst
+       2.73, 2.25 and 2.01 ps; its damaged run (the fast model read as the slow one) fails
    * - H4
      - The abstract and model could fail to load at the top.
      - medium
      - ``make check-views-load`` loads both into a wrapper.
-     - ``check-views-load`` and its damaged runs, on run 9's views (not yet run)
+     - ``check-views-load`` at the three corners and its damaged runs (the VDD pin on M8,
+       ``vtx_valid`` renamed), on run 10's views

@@ -7,12 +7,11 @@ clock ``hclk``. The GPU carries eight of them, one per graphics processing clust
 every copy is the same block. Its function, ports and registers are given in the
 specification and the interface document.
 
-The figures below are those of run 7 unless a row names another run. Run 9, the latest, is
-not yet carried into these tables; its sign-off figures are in the README and its run record
-("Run 9: register arrays named through synthesis, BUFx12 leaves, port-register ECO"). Run 7 took the frozen
-RTL of commit ``67512cf`` through routing, GDS and a whole ``signoff`` run (run record
-"Run 7: the frozen RTL through routing, GDS and a whole signoff run"), and the pin and
-strap places were read from its final database. The macros have a typical timing view
+The figures below are those of run 10, the signed-off design of release 1.0, unless a row
+names another run. Run 10 built the flow of commit ``ec2bc39`` from an empty build folder and
+had a whole ``signoff`` run on it that ended in SIGNOFF PASS (run record "Run 10: port branches
+balanced on the tree, signal-slew ECO, whole signoff run"), and the pin and strap places were
+read from its abstract. The macros have a typical timing view
 only, no power view, and no layout beyond their LEF pins. Timing through them, their
 power, the IR drop and the DRC and LVS results over them rest on those models, and such
 figures are marked *estimate*.
@@ -21,14 +20,14 @@ Outline and views
 -----------------
 
 ====================  ==============================================================
-Item (run 7)          Value
+Item (run 10)         Value
 ====================  ==============================================================
 Die                   140.40 x 276.48 um (38,818 um2), origin at the south-west corner
 Core                  136.08 x 272.16 um (37,036 um2), 2.16 um inside every die edge
 Metal                 M1 to M7, nothing drawn above M7
 Signal pins           M4 on the west and east edges, M5 on the south edge, none north
 Supply pins           VDD and VSS, M7 straps over the full die height
-Cells                 109,833 standard cells (17,254 um2) and ten macros (4,936 um2)
+Cells                 95,123 standard cells (15,428 um2) and ten macros (4,936 um2)
 ====================  ==============================================================
 
 ``make views`` writes the hand-off views from the final database: the GDS, an abstract
@@ -192,14 +191,14 @@ instead of a hold check. Both clock trees are inside the block, and their arriva
 registers are given below.
 
 =============================================  ===========================================
-Clock tree (run 7)                             Value
+Clock tree (run 10, ``signoff``)               Value
 =============================================  ===========================================
-``clk`` mean arrival at the registers          374.1 ps at SS, 278.2 at TT, 225.6 at FF
-``hclk`` mean arrival at the registers         182.2 ps at SS, 134.8 at TT, 109.9 at FF
-``clk`` port skew, limit 55.6 ps               25.9 ps at SS, 20.8 at TT, 17.2 at FF
-``hclk`` port skew, limit 125 ps               13.9 ps at SS, 12.9 at TT, 12.2 at FF
-Clock skew                                     75.8 ps
-Clock slew at TT, limit 60 ps                  46.1 ps
+``clk`` mean arrival at its flops              423.7 ps at SS, 310.8 at TT, 248.5 at FF
+``hclk`` mean arrival at its flops             165.9 ps at SS, 121.1 at TT, 96.4 at FF
+``clk`` port skew, limit 55.55 ps              55.4 ps at SS, 41.3 at TT, 33.2 at FF
+``hclk`` port skew, limit 125 ps               5.1 ps at SS, 4.4 at TT, 4.2 at FF
+Clock slew at TT, limit 60 ps                  51.8 ps
+Register arrivals at the tree stage, SS        351.6 to 560.7 ps (``make clock-report``)
 =============================================  ===========================================
 
 Port skew is the largest distance of a port register's clock arrival from the mean.
@@ -281,25 +280,27 @@ Outputs                             10 fF load
 Corners                             SS, TT and FF, with one set of RC rules for SS and FF
 ==================================  ===============================================================
 
-The block meets every budget at every corner in both modes. The shift figures are those of
-the timing checks run again on the run 7 database with the shift SDC of commit
-``8717ac8``, in which ``rst_n`` is held inactive.
+The block meets every budget at every corner in both modes. The figures are those of run
+10's whole ``signoff`` run.
 
 =====  ======  ==========  =========  ============  ===========  ========
 Mode   Corner  Setup       Hold       Output setup  Output hold  Basis
 =====  ======  ==========  =========  ============  ===========  ========
-func   SS      +18.9 ps    +13.9 ps   +114.0 ps     +72.6 ps     estimate
-func   TT      +252.3 ps   +15.4 ps   +260.8 ps     +46.1 ps     estimate
-func   FF      +331.9 ps   +7.2 ps    +331.9 ps     +30.1 ps     estimate
-shift  SS      +795.6 ps   +13.9 ps                              estimate
-shift  TT      +863.0 ps   +15.4 ps                              estimate
-shift  FF      +899.4 ps   +7.2 ps                               estimate
+func   SS      +5.3 ps     +17.5 ps   +103.1 ps     +81.5 ps     estimate
+func   TT      +194.2 ps   +12.6 ps   +244.1 ps     +52.9 ps     estimate
+func   FF      +294.1 ps   +6.5 ps    +324.9 ps     +36.4 ps     estimate
+shift  SS      +805.8 ps   +17.5 ps   +7,603 ps     +81.5 ps     estimate
+shift  TT      +867.7 ps   +12.6 ps   +7,710 ps     +52.9 ps     estimate
+shift  FF      +901.1 ps   +6.5 ps    +7,775 ps     +36.4 ps     estimate
 =====  ======  ==========  =========  ============  ===========  ========
 
 Every path that touches a macro is timed on the macro's typical view, so these minimums
 are estimates, although none of the worst paths that the run names touches a macro. The
-output columns are the worst paths into output ports. At SS that is the reset
-synchronizer's output into ``ip3_plane_valid``.
+worst setup path in ``func`` at every corner starts at ``ip_tri_ready``: with the 455 ps input
+budget, six gates decode it into the plane store's tag counts, whose registers are clocked
+90 ps before the register that the budget counts from. The output columns are the worst paths into output ports. In
+``func`` the worst output setup is the reset synchronizer's output into ``ip0_plane_valid``,
+and the worst output hold ``ip1_plane_data[45]`` from its output register.
 
 Power
 -----
@@ -321,14 +322,14 @@ the ideal supply. The chip grid's own drop down to the M7 straps comes on top of
 figures.
 
 ===================================  =======================================  ==========
-Figure (run 7)                       Value                                    Basis
+Figure (run 10)                      Value                                    Basis
 ===================================  =======================================  ==========
-Total power, workload                73.76 mW                                 estimate
-Macros' share                        44.91 mW, from their Liberty and the     estimate
-                                     estimates above
-IR drop on VDD, limit 3%             1.36% (9.51 mV) at (21.44, 135.81) um,   estimate
-                                     next to the staging macros
-IR drop on VSS, limit 3%             1.56% (10.9 mV) at (80.95, 38.88) um     estimate
+Total power, workload                70.39 mW                                 estimate
+Macros' share                        44.93 mW, from their Liberty (25.73 mW)  estimate
+                                     and the estimates above (19.2 mW)
+IR drop on VDD, limit 3%             1.26% (8.84 mV) at (21.44, 163.89) um,   estimate
+                                     at the staging macros' clock buffer
+IR drop on VSS, limit 3%             1.20% (8.39 mV) at (21.44, 164.16) um    estimate
 ===================================  =======================================  ==========
 
 The idle figure is the standard cells' power in the workload test's idle window (5,437.2
@@ -337,13 +338,13 @@ netlist at the typical corner. The macros are taken off both, so their estimates
 part. The specification allows idle at most 15% of sustained.
 
 =================================  ==========  ===========
-Standard cells (run 7)             One unit    Eight units
+Standard cells (run 10)            One unit    Eight units
 =================================  ==========  ===========
-Sustained workload                 28.109 mW   224.9 mW
-Sustained, clock group             6.756 mW    54.0 mW
-Idle                               4.627 mW    37.0 mW
-Idle, clock group                  3.289 mW    26.3 mW
-Idle against sustained             16.5%
+Sustained workload                 24.754 mW   198.0 mW
+Sustained, clock group             4.044 mW    32.4 mW
+Idle                               2.721 mW    21.8 mW
+Idle, clock group                  2.219 mW    17.8 mW
+Idle against sustained             11.0%
 =================================  ==========  ===========
 
 Physical verification
@@ -357,34 +358,36 @@ boundary (estimate). The kit has no antenna rules, so no antenna check was made.
 ================  ========
 Stock class       Markers
 ================  ========
-V4.M5.AUX.2       5,178
-M1.S.2            4,774
-LIG.S.4-5         4,562
-V6.M7.AUX.2       2,931
-V2.M3.AUX.2       2,382
-V5.M6.AUX.2       1,320
-V1.S.4            887
-M4.S.5            194
-V0.S.1            129
-M1.S.6            105
-M5.S.5            12
-GATE.S.1          11
-M4.S.3            9
-LIG.LISD.S.7      8
-M4.S.4            5
-All (run 7)       22,507
+M1.S.2            5,305
+V4.M5.AUX.2       5,152
+LIG.S.4-5         5,131
+V6.M7.AUX.2       2,966
+V2.M3.AUX.2       2,403
+V5.M6.AUX.2       1,293
+V1.S.4            1,036
+M4.S.5            161
+M1.S.6            98
+V0.S.1            58
+GATE.S.1          22
+M4.S.3            12
+M4.S.4            4
+M5.S.5            4
+GATE.ACTIVE.S.4   1
+All (run 10)      23,646
 ================  ========
 
-Every V6.M7.AUX.2 marker lies where an M6 strap crosses an M7 strap, at the grid's own
-vias, and every V2.M3.AUX.2 and V4.M5.AUX.2 marker lies under an M5 strap.
+In run 7 every V6.M7.AUX.2 marker lay where an M6 strap crosses an M7 strap, at the grid's own
+vias, and every V2.M3.AUX.2 and V4.M5.AUX.2 marker under an M5 strap; the places of run 10's
+markers were not read again. Against run 7, LIG.LISD.S.7 has no marker and GATE.ACTIVE.S.4 one;
+``signoff`` counts both among the classes that stock blocks break.
 
 ASAP7 has no LVS deck, so the check traces the GDS's metal and vias to the cells' pins
 and extracts no device.
 
 ==================================  =====================  ==========
-LVS (run 7)                         Result                 Basis
+LVS (run 10)                        Result                 Basis
 ==================================  =====================  ==========
-Open nets                           0 of 108,644           estimate
+Open nets                           0 of 94,840            estimate
 Shorts                              0                      estimate
 Ports without a label on their pin  0 of 755               estimate
 N-wells without a tap               0                      estimate
@@ -394,53 +397,35 @@ Device-layer shapes over the cells  0                      estimate
 Open items
 ----------
 
-The block is not signed off. The first two items are the rows of the sign-off pending
-list, the hold delay cells are the third miss of run 7, and the rest are known weaknesses.
+Run 10 is the block as handed off. What is left open is listed below, each with its reason;
+the README's Open section names the same items.
 
 =======================  ==============================================  ===============================================
 Item                     Figure                                          Reason and state
 =======================  ==============================================  ===============================================
-Idle power               idle against sustained over the 15% limit       Most of the idle figure is the clock group.
-                         (Power)                                         The tree builder used BUFx16f for 2,194 of its
-                                                                         3,238 buffers (run 7), and the registers
-                                                                         without a clock gate add 1.23 mW of clock-pin
-                                                                         power. The next tree is to be built from
-                                                                         smaller buffers, and the free-running register
-                                                                         groups gated.
-``rtl`` check            12,971 of 20,572 registers' next states         11,472 of them are the lanes' operand words,
-                         differ from the RTL (run 7)                     plane assembly entries and A and B buffers,
-                                                                         every one clocked through an RTL clock-gate
-                                                                         instance. Outputs (557 of 557), clocks, resets
-                                                                         and macro inputs are proved equal, the final
-                                                                         netlist is proved equal to the synthesized one
-                                                                         and the bench passes on the final netlist. The
-                                                                         cause is not found yet.
-Hold delay cells         16,280 HB4xp67 (run 7)                          Added after the tree with a hold margin of
-                                                                         15 ps, scan hops included. Their area and
-                                                                         leakage are counted in every figure here.
-Setup margin             worst setup at SS (Timing budgets)              On the lanes' FMA and the bank write data.
-                                                                         Placement alone missed by 22.1 ps (run 7) and
-                                                                         the repair after the tree closed it.
-Surviving mutant         1 of 30 (run 7)                                 The clock of one operand word's clock gate
-                                                                         inverted. A zero-delay simulation writes the
-                                                                         word half a cycle early, and no operation reads
-                                                                         a word in the cycle it is written, so only a
-                                                                         timed simulation can catch it.
-FMA sticky logic         2 directed triangles (bench)                    The sticky logic for an addend far below the
-                                                                         product is reached only by the two triangles at
-                                                                         the end of the rounding set. The random case
-                                                                         sets do not reach it.
-Random start             assertions at the first clock edge              With ``+verilator+rand+reset`` the SRAM
-                                                                         wrappers' one-access assertion and a lane
-                                                                         assertion fire before the synchronized reset
-                                                                         has acted. The sign-off bench starts from
-                                                                         zeros and is not affected.
+Size                     88,253 cells synthesized at LANES = 3           Against the specification's estimate of 52,000
+                         (run 10)                                        cells, at the smallest lane count.
+Register clock spread    209 ps at SS at the tree stage (run 10)         The lanes' operand words sit two gated levels
+                                                                         deep and come last. Hold repair pays for the
+                                                                         spread with 1,866 hold buffers (2.0% of the
+                                                                         standard cells).
+Setup margin             +5.3 ps at SS (Timing budgets)                  ``ip_tri_ready`` into the plane store's tag
+                                                                         counts: six gates after the 455 ps input
+                                                                         budget, into registers clocked 90 ps before
+                                                                         the budget's reference register.
+Port skew margin         55.39 ps at SS against 55.55 (run 10)           ``u_csr_ahb.snapshot_degenerate[31]_reg``, the
+                                                                         earliest port register. A change to the tree
+                                                                         or its ECO can push it over.
+Timing models, hold      minimum clock-to-output (Outline and views)     The models' clock-to-output arcs come from the
+                                                                         late paths only, so a top times hold on the
+                                                                         block's outputs from its netlist and SPEF.
+Macros                   typical timing view, no power view, no layout   Timing, power, IR drop, DRC and LVS over the
+                                                                         macros rest on their models (*estimate*).
 Bench from zeros         every flop at zero                              A gate that would miss the power-up reset
                                                                          cannot show in the top-level bench. The
-                                                                         four-state check and the netlist runs from
-                                                                         random starts in ``signoff`` cover it.
-Size                     87,665 cells synthesized at LANES = 3 (run 7)   Against the specification's estimate of 52,000
-                                                                         cells, at the smallest lane count.
-CI time                  about 26 minutes (25 min 49 s in a rehearsal    Against the aim of 20, most of it in global
-                         on a clean clone)                               placement and the mutant runs.
+                                                                         four-state check, the random-start runs and
+                                                                         the netlist runs from random starts in
+                                                                         ``signoff`` cover that case.
+CI time                  23 min 23 s (a rehearsal on a clean clone)      Against the aim of 20, most of it in global
+                                                                         placement and the mutant runs.
 =======================  ==============================================  ===============================================

@@ -312,14 +312,23 @@ static drop is what the grid below M7 adds. At about 5 uA/um2 (100 mW at 0.7 V o
 core), M6 straps 5.4 um apart spanning 21.6 um between M7 straps drop about 2 mV, M5 straps
 10.8 um apart spanning 5.4 um about 1 mV, and rails and vias about 3 mV. That is about 6 mV,
 or 0.9% of the supply, against the specification's 3% (plan 2%). On the routed design
-``signoff`` measured 1.36% on VDD and 1.56% on VSS at the workload's power (run 7), with
-the SRAMs at the specification's estimates, so the estimate was low by about half.
+``signoff`` measured 1.36% on VDD and 1.56% on VSS at the workload's power (run 7), and
+1.26% and 1.20% in run 10, with the SRAMs at the specification's estimates, so the estimate
+was low by about a third to a half.
 
 Power takes 4.7% of the M5 tracks, 12.9% of the M6 tracks and 5.5% of the M7 tracks, which
 leaves M5 and M7 to the staging read-out bus, the constant broadcast and the crossbar paths
-that run north and south. After final route signals take 16.0%, 3.6% and 2.0% of them (run
-9, the track table of ``make checks``, which counts a track as power within spacing of a strap
-and signals as routed wire length over track length).
+that run north and south. After final route signals take 16.0%, 3.7% and 2.2% of them (run
+10, the track table of ``make checks``, which counts a track as power within spacing of a strap
+and signals as routed wire length over track length):
+
+=====  ==========  ======  ==========  ======  =======  ======
+Layer  Direction   Tracks  Track (mm)  Power   Signals  Free
+=====  ==========  ======  ==========  ======  =======  ======
+M5     vertical    2,925   808.70      4.68%   16.00%   79.32%
+M6     horizontal  4,320   606.53      12.90%  3.66%    83.45%
+M7     vertical    2,194   606.60      5.47%   2.16%    92.37%
+=====  ==========  ======  ==========  ======  =======  ======
 
 Clock structure
 ---------------

@@ -1,5 +1,5 @@
 Run 10: port branches balanced on the tree, signal-slew ECO, whole signoff run
-=============================================================================
+==============================================================================
 
 The flow of commit ``4fdeb57`` from an empty build folder, at eight threads (``make place``,
 ``cts``, ``route``, ``eco``, ``gds``, ``views``), then the whole ``signoff run
@@ -167,3 +167,97 @@ and five neighbours, and ended with no miss (hold +6.5 ps at the fast corner).
 The ECO stage added 33 port clock buffers, 8 slew buffers and 36 hold buffers in all, so the
 hold buffers of the run are 533 after the tree, 1,297 at global route and 36 in the ECO:
 1,866.
+
+Whole signoff run
+-----------------
+
+``signoff run signoff/plane_setup.toml -j 10 --record`` on the final database and GDS of the
+flow of ``ec2bc39``, from the work tree at that commit with the draft of this record
+uncommitted, beside ``make views``, ``check-views``, ``checks`` and ``clock-report`` (29 minutes;
+``rtl`` was the longest check at 1,741 s):
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+           port_skew/func/SS/clk: 0.055393 ns (at most 0.05555), u_csr_ahb.snapshot_degenerate[31]_reg/CLK at 0.3683, mean 0.4237
+           slew/func/TT: 51.849 ps (at most 60), gen_lane[1].u_setup_lane.u_fma.stage2_product_sum[42]_reg/CLK
+   PASS  electrical   13 of 13 items passed
+           slew/func/SS: 0 pins over; worst _115528_/A1 0.2867 ns (at most 0.32)
+   PASS  rtl          7 of 7 items passed
+           registers: 20747 of 20840 registers' next states proved equal to the RTL
+           random: 0 differences from the RTL in 64 random runs of 20000 cycles
+   PASS  ir           drop/VDD 1.2626 % (8.84 mV), drop/VSS 1.1993 % (8.39 mV)
+   PASS  drc          0 beyond the stock classes; 23646 markers in 15 rules that stock blocks break too
+   PASS  lvs          7 of 7 items passed; 0 of 94840 nets open, 0 shorts
+   PASS  power        70.39 mW on the run test=workload, mode func, corner TT
+   PASS  goals        lane_cycles 351.45 (at most 368), die_area_um2 38818 (at most 38820)
+   SIGNOFF PASS plane_setup: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Worst slack from the run's reports, with the path that sets it:
+
+=====  ======  ==========  =========  ==================================================================
+Mode   Corner  Setup       Hold       Worst setup path; worst hold path
+=====  ======  ==========  =========  ==================================================================
+func   SS      +5.3 ps     +17.5 ps   ``ip_tri_ready`` to ``u_plane_store.tag_count[19][2]_reg/D``;
+                                      lane 0's ``operand_c_q[26]`` into a scan input of lane 2
+func   TT      +194.2 ps   +12.6 ps   ``ip_tri_ready`` to ``tag_count[22][2]``; a staging plane bit into
+                                      a crossbar entry's scan input
+func   FF      +294.1 ps   +6.5 ps    ``ip_tri_ready`` to ``tag_count[22][2]``; a crossbar entry's tag
+                                      into port 0's ``output_tag[1]``
+shift  SS      +805.8 ps   +17.5 ps   ``copy_tag_limit[2]`` to ``cfg_tag_limit[2]`` (AHB copy)
+shift  TT      +867.7 ps   +12.6 ps   as at SS
+shift  FF      +901.1 ps   +6.5 ps    as at SS
+=====  ======  ==========  =========  ==================================================================
+
+What limits the worst paths:
+
+- Setup in ``func``: the input budget counts 455 ps from the clock at the SDC's reference
+  register (a lane operand word, clocked at 453 ps at SS), and ``ip_tri_ready`` then passes an
+  input buffer and six gates (512 ps at SS) into the plane store's tag counts. Those count
+  registers are clocked at 363 ps, 90 ps before the reference, although their gate already has
+  two BUFx2 in front of it from the port-branch step. The budget, the decode depth and the
+  count group's early branch together set this path.
+- Hold at FF: a crossbar entry's tag into the port's output tag register, a short path
+  between registers of one branch, left at the ECO's 6 ps margin less extraction.
+- Port skew: the CSR snapshot registers are the earliest port registers (55.4 ps before the
+  mean at SS), on the ``hclk``-to-``clk`` copy path's gated branch.
+
+===========================  ==========  ==========
+Figure                       Run 9       Run 10
+===========================  ==========  ==========
+Verdict                      FAIL        PASS
+``rtl`` registers failing    150         0
+Clock slew at TT             60.9 ps     51.8 ps
+Port skew at SS              132.3 ps    55.4 ps
+Setup at SS                  +10.1 ps    +5.3 ps
+Hold at FF                   -1.3 ps     +6.5 ps
+Worst signal slew at FF      n/a         273.0 ps
+Hold buffers                 2,263       1,866
+Idle against sustained       10.9%       11.0%
+IR drop, VDD                 1.10%       1.26%
+===========================  ==========  ==========
+
+Project checks on the same database (``make checks``, ``make check-views``, ``make check-kit``):
+
+.. code-block:: text
+
+   PASS four-state: no control output X or Z after reset (run time 4 s)
+   PASS slvt_share: 2338 SLVT of 95123 standard cells, 2.46% (limit 28%)
+   sustained workload: 24.754 mW standard cells (clock group 4.044 mW)
+   idle: 2.721 mW standard cells (clock group 2.219 mW)
+   PASS idle_power: idle is 11.0% of sustained (limit 15%)
+   layer dir  pitch_um  tracks   track_mm   power_mm  power%  signal_mm signal%   free%
+   M5    V       0.048    2925     808.70      37.86    4.68     129.38   16.00   79.32
+   M6    H       0.064    4320     606.53      78.22   12.90      22.17    3.66   83.45
+   M7    V       0.064    2194     606.60      33.18    5.47      13.11    2.16   92.37
+   PASS check_views_pins: 755 pins match in name, direction, edge, layer and place
+   PASS check_views_timing slow: 751 ports within 5.0 ps of flat timing, worst 2.73 ps
+   PASS check_views_timing typical: 751 ports within 5.0 ps of flat timing, worst 2.25 ps
+   PASS check_views_timing fast: 751 ports within 5.0 ps of flat timing, worst 2.01 ps
+   PASS check_views_load: plane_setup.lef with each of the three models, no error, no warning about the block
+   PASS check_kit: build/kit is /opt/orfs/flow/platforms/asap7 without the layers above M7
+
+Each view check's damaged run failed as it must (a pin moved one track, the VSS pin removed,
+the fast model read as the slow one, the VDD pin on M8, ``vtx_valid`` renamed), and so did the
+kit check's.

@@ -16,6 +16,7 @@ Run  Commit    Stage reached        WNS     TNS        Hold    Overflow  DRC    
 7    67512cf   GDS, signoff         +18.9   0          +7.2    0         0      37,036      `07_routed_frozen_rtl.rst`
 8    a698ad3   GDS, signoff         +18.5   0          -4.1    0         0      37,036      `08_gated_tree_scan_order.rst`
 9    613027c   GDS, signoff         +24.0   0          -1.3    0         0      37,036      `09_names_leaves_port_eco.rst`
+10   ec2bc39   GDS, signoff PASS    +9.1    0          +6.5    0         0      37,036      `10_port_branches_slew_eco.rst`
 ===  ========  ===================  ======  =========  ======  ========  =====  ==========  ===================================
 
 Run 1 is timed with fanout buffered and no wires. Runs 2 and 3 use ideal clocks and
@@ -23,3 +24,6 @@ placement parasitics, with hold before any hold repair. Runs 6 and 7 give the fl
 figures on extracted parasitics after detailed routing, and DRC is the router's marker
 count. Run 7 also gives ``signoff``'s figures in its record. Run 9's figures are its routed
 database's, which went to the finish stage unchanged because its ECO stage did not finish.
+Run 10's figures are those of its final database after the two ECO rounds (the finish stage's
+extraction); its whole ``signoff`` run read +5.3 ps of setup at SS and +6.5 ps of hold at FF, and
+passed.

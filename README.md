@@ -7,7 +7,7 @@ about 88,000 cells and ten SRAM macros on ASAP7, built for a 1,111 ps core clock
 seven-layer stack (M1 to M7), with three FP32 FMA setup lanes, a triangle-constant unit, four
 plane banks and four interpolator ports.
 
-<img src="runs/09_routed.png" width="200" alt="routed plane_setup, lanes west, bank column east, staging macros on the west edge">
+<img src="runs/10_routed.png" width="200" alt="routed plane_setup, lanes west, bank column east, staging macros on the west edge">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with their tests are in
@@ -15,42 +15,47 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. Run 9 built the flow of commit `613027c` from an empty build
-folder in a clean work tree and had a whole `signoff` run in both modes at every corner,
-recorded in [runs/signoff.csv](runs/signoff.csv) (record
-[runs/09_names_leaves_port_eco.rst](runs/09_names_leaves_port_eco.rst)). Its ECO stage did
-not finish, so the routed database went to the finish stage unchanged. The run failed on
-the clock slew (60.9 ps against 60 on five pins), and the `rtl` check, hold at FF and the port
-skew are open. Each miss is listed under Open below and in [signoff/pending](signoff/pending)
-with its figure. Release 1.0 was not made: its views exist, but the release run needs a
-record of a design with nothing open.
+The design is **signed off**: run 10 built the flow of commit `ec2bc39` from an empty build
+folder, and the whole `signoff run signoff/plane_setup.toml --record` in both modes at every
+corner ended in **SIGNOFF PASS** (28 checks passed, 6 not applicable), recorded in
+[runs/signoff.csv](runs/signoff.csv) (record
+[runs/10_port_branches_slew_eco.rst](runs/10_port_branches_slew_eco.rst)). `make checks`,
+`make check-views` and `make clock-report` passed on the same database, and
+[signoff/pending](signoff/pending) is empty. Release 1.0 is described under Release below.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1,111 ps at SS, 5% OCV, 25 ps uncertainty | signoff, func: setup +10.1 ps at SS (+195.8 at TT, +290.1 at FF), TNS 0 | run 9 |
-| Hold at FF, 8 ps uncertainty | signoff, func and shift: **-1.3 ps** at FF (2 of 42,224 endpoints, -2.2 ps in all): missed; +17.0 at SS, +9.0 at TT | run 9 |
-| Scan shift at 100 MHz | signoff, shift: setup +805.2 ps at SS (+867.6 at TT, +900.6 at FF); hold as in func | run 9 |
+| Core clock 1,111 ps at SS, 5% OCV, 25 ps uncertainty | signoff, func: setup +5.3 ps at SS (+194.2 at TT, +294.1 at FF), TNS 0 | run 10 |
+| Hold at FF, 8 ps uncertainty | signoff, func and shift: +6.5 ps at FF, +17.5 at SS, +12.6 at TT | run 10 |
+| Scan shift at 100 MHz | signoff, shift: setup +805.8 ps at SS (+867.7 at TT, +901.1 at FF); hold as in func | run 10 |
 | Throughput, `triangle_cycles` x `lanes` at most 368 | 117.15 x 3 = 351 | bench, workload |
 | FMA loop at most 6 cycles | 6, asserted in `setup_lane` | bench |
 | Request-to-plane latency at most 5 cycles | 5 | bench, latency |
 | Reciprocal within one ulp | 1 ulp worst over all 2^23 mantissas | `make recip-check` |
-| About 52,000 cells, LANES 3 to 5 | 88,253 cells synthesized at LANES = 3 (the smallest) | run 9 |
-| 2:1 outline at 52% starting utilization | die 140.40 x 276.48 um (38,818 um2, goal at most 38,820), core 136.08 x 272.16 um; 52.9% placed, 55.5% routed | run 9 |
-| SLVT at most 28% of cells | 2.46% (2,344 of 95,099) routed | run 9, `make checks` |
-| Static IR drop within 3% | 1.10% (7.7 mV), fed over the M7 straps | run 9 |
-| Idle power at most 15% of the workload figure | 10.9% (2.701 of 24.719 mW, typical corner, routed; clock group 2.199 mW of the idle figure); 10.0% in run 8 | run 9, `make checks` |
-| Signals and power on M1 to M7 | nothing above M7; power takes 4.7%, 12.9% and 5.5% of the M5, M6 and M7 tracks, signals 16.0%, 3.6% and 2.0% | run 9, `make checks` |
-| DRC and LVS, no class of error beyond a stock block's | DRC 0 violations beyond the stock classes; router 0 markers; LVS passes (7 of 7) | run 9 |
+| About 52,000 cells, LANES 3 to 5 | 88,243 cells synthesized at LANES = 3 (the smallest; signoff's count) | run 10 |
+| 2:1 outline at 52% starting utilization | die 140.40 x 276.48 um (38,818 um2, goal at most 38,820), core 136.08 x 272.16 um; 52.9% placed, 55.0% routed (cells 15,428 um2 and macros 4,936 um2) | run 10 |
+| SLVT at most 28% of cells | 2.46% (2,338 of 95,123) routed | run 10, `make checks` |
+| Static IR drop within 3% | 1.26% on VDD (8.84 mV), 1.20% on VSS (8.39 mV), fed over the M7 straps | run 10 |
+| Idle power at most 15% of the workload figure | 11.0% (2.721 of 24.754 mW, typical corner, routed; clock group 2.219 mW of the idle figure) | run 10, `make checks` |
+| Signals and power on M1 to M7 | nothing above M7; power takes 4.7%, 12.9% and 5.5% of the M5, M6 and M7 tracks, signals 16.0%, 3.7% and 2.2% | run 10, `make checks` |
+| DRC and LVS, no class of error beyond a stock block's | DRC 0 violations beyond the stock classes (23,646 markers in 15 stock rules); router 0 markers; LVS passes (7 of 7) | run 10 |
+| Clock slew at most 60 ps, port skew at most 5% of the period | 51.8 ps at TT; port skew 55.4 ps at SS against 55.55 (`clk`), 5.1 ps (`hclk`) | run 10 |
 
-The clock tree of run 9 has BUFx12 leaves of up to 30 sinks within 50 um. At the tree stage the
-registers' arrivals spread from 354 to 556 ps at the slow corner (mean 477 ps, 2,739 buffers,
-`make clock-report`). `signoff` gives a clock slew of 60.9 ps (run 8: 180.9) and a port skew of
-132.3 ps at SS, from `vtx_ready_reg`, which the tree's outlier step put on the gates' part of
-the tree. The hold repairs added 2,263 buffers (995 after the tree, 1,268 at global route),
-2.4% of the standard cells. The block is 95,099 cells after routing (15,426 um2), with a total
-power of 70.4 mW at the workload (44.9 mW of it the SRAMs' estimate) and a clock skew of 199 ps
-(run 8: 121 ps). The ECO stage, which now works on a routed database (run 8's:
-hold -4.1 to +4.3 ps at FF, DRC and LVS clean), did not finish on run 9's (run 9 record).
+The clock tree of run 10 has BUFx12 leaves of up to 30 sinks within 50 um, centred on their
+sinks, with BUFx2 delay buffers in front of the shallow gated branches that hold port
+registers, so that those registers meet the port skew limit. At the tree stage the registers'
+arrivals spread from 351.6 to 560.7 ps at the slow corner (mean 479.0 ps, 2,748 buffers,
+`make clock-report`). The hold repairs added 1,866 buffers (533 after the tree, 1,297 at global
+route, 36 in the ECO), 2.0% of the standard cells. The ECO stage ran two rounds on the routed
+database: the first took 139 pins over 290 ps of slew to none, put 33 clock buffers in front of
+early port registers and repaired hold, and the second repaired the one hold endpoint that the
+first round's reroute had left at -1.0 ps. The block is 95,123 standard cells after routing
+(15,428 um2), with a total power of 70.4 mW at the workload (44.9 mW of it the SRAMs'
+estimate).
+
+The margins are thin in two places: setup at SS is +5.3 ps, on `ip_tri_ready` into the plane
+store's tag counts, and the port skew at SS is 0.16 ps inside its limit. Both are listed under
+Open.
 
 ## Build and test
 
@@ -63,7 +68,7 @@ after each stage under `build/`, which should be a link to a scratch folder.
 | `make synth` | the flat netlist and the cell counts per module |
 | `make floorplan`, `make scan`, `make place` | floorplan with macros, pins and power grid; scan swap; placement with stitched chains |
 | `make check-placed`, `make check-floorplan`, `make early` | constraint, macro and supply checks; floorplan and scan targets; `signoff run --early` |
-| `make cts`, `make route`, `make eco`, `make finish` | clock tree and repair; global route, repair, decap, detailed route and fill; the timing ECO on the routed database; the final database, DEF, netlist, SPEF, SDC and picture |
+| `make cts`, `make route`, `make eco`, `make finish` | clock tree and repair; global route, repair, decap, detailed route and fill; the ECO on the routed database (slew, port skew and hold, in rounds until none is left, three at most); the final database, DEF, netlist, SPEF, SDC and picture |
 | `make gds`, `make views` | the GDS on the seven-layer stack; the hand-off views (GDS, LEF, Liberty at three corners, netlist with and without physical-only cells, SPEF, SDC of each mode) in build/views |
 | `make check-kit`, `make check-views` | the set-up's files against the kit's (only M8, M9 and their vias may go); the abstract's pins, the timing models against flat timing and a top-level load of both; each has a `-damaged` target |
 | `make clock-report` | clock arrivals per clock and gated group, the tree's buffers and the hold cells, after the tree and at the end |
@@ -72,6 +77,7 @@ after each stage under `build/`, which should be a link to a scratch folder.
 | `make -f mk/bench.mk bench-random-start`, `bench-clock-gate-damaged`, `bench-macro-idle-damaged` | three runs from random starts for four seeds; the clock-gate checker on three inverted-clock gates, and the idle macro check on three RAMs held enabled, each of which must be caught |
 | `make -f mk/model.mk model-test`, `make recip-check` | the model's self-tests and the exhaustive reciprocal check |
 | `make checks`, `make checks-damaged` | the project's own checks, and each of them on a damaged input, which must fail |
+| `make release` | release/1.0: the abstract, timing models and mode SDCs from build/views, with a manifest of every view's checksum (needs a clean checkout) |
 | `make ci` | the checks of every landing |
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs
@@ -80,8 +86,8 @@ placement, the placed-design checks (unconstrained endpoints, constraints that m
 macros, supplies), `signoff run --early` on the placed database and the floorplan and scan
 check, also on two damaged copies that it must reject. CI places without the timing-driven
 passes (`PLACE_TIMING_DRIVEN=0`), which take 17 of the placement's 22 minutes and change
-nothing that its checks read. Even so CI takes about 37 minutes against the aim of 20 (a rehearsal on a clean clone with an
-empty HOME took 37 min 29 s at commit `d5f816e`, beside a routing run).
+nothing that its checks read. Even so CI takes about 23 minutes against the aim of 20 (a rehearsal on a clean clone with an
+empty HOME took 23 min 23 s at commit `4fdeb57`, beside a placement run).
 
 `LANES` (3 to 5) overrides the lane count and `THREADS` the thread count of every tool, for
 example `make synth LANES=4 THREADS=4`.
@@ -92,42 +98,66 @@ The project needs the `signoff` command, which is the project's sign-off, togeth
 (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3 with
 NumPy. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7` and nothing of it is copied here.
 
+## Release 1.0
+
+Release 1.0 is the signed-off design of run 10: the flow of commit `ec2bc39`, built from an
+empty build folder (`make place`, `cts`, `route`, `eco`, `gds`, `views` at eight threads; the
+ECO's first round ran under `4fdeb57`, whose round body is the same), and the whole `signoff`
+run of commit `1d22596` on it. [release/1.0](release/1.0) holds the abstract (LEF), the timing
+models at SS, TT and FF (Liberty) and the SDC of each mode, and its manifest gives those and,
+by checksum and the command that remakes them, the GDS, the netlists with and without
+physical-only cells and the SPEF, which are not committed. The configuration's `[[rebuilt]]`
+entries compare the committed views with the ones just built. The release run, `signoff run
+signoff/plane_setup.toml --release`, RELEASE_RESULT
+
+| View | Size | Check |
+|---|---|---|
+| `plane_setup.gds` (seven-layer stack) | 162,226,088 bytes, by checksum | signoff drc, lvs, routing (run 10) |
+| `plane_setup.v`, `plane_setup_physical.v` | 14,565,275 and 33,208,723 bytes, by checksum | signoff equiv and gatesim on the final netlist (run 10) |
+| `plane_setup.lef` | 123,400 bytes | `make check-views-pins` (755 pins equal in name, direction, edge, layer and place), `make check-views-load` |
+| `plane_setup_slow.lib`, `_typical.lib`, `_fast.lib` | 712,798, 711,217 and 710,565 bytes | `make check-views-timing`: 751 ports within 5 ps of flat timing, worst 2.73, 2.25 and 2.01 ps; `make check-views-load` |
+| `plane_setup.spef` | 178,907,831 bytes, by checksum | signoff parasitics (run 10) |
+| `plane_setup_func.sdc`, `plane_setup_shift.sdc` | 306,775 and 308,487 bytes | signoff sdc, constrained and exceptions (run 10, on the flow's SDCs of which these are the written copies) |
+
+Track table of run 10 (`make track-table`; a track counts as power within spacing of a strap,
+signals as routed wire length over track length):
+
+| Layer | Power | Signals | Free |
+|---|---|---|---|
+| M5 | 4.68% | 16.00% | 79.32% |
+| M6 | 12.90% | 3.66% | 83.45% |
+| M7 | 5.47% | 2.16% | 92.37% |
+
+Whether a rebuild gives the GDS, netlists and SPEF to the byte, as their checksums assume, was
+not checked.
+
 ## Open
 
-The open items with their figures are in [signoff/pending](signoff/pending).
+Nothing is on the pending list. Known weaknesses:
 
-- **ECO stage on run 9**: its reroute stopped twice with DRT-1231 on pins beside new cells, on
-  nets that it had not touched, and then ended 64 iterations with 673 markers; a fault in its
-  own retry (fixed after the run) then failed the finished route. Hold and port skew below
-  were to be repaired by it.
-- **Hold at the fast corner**: -1.3 ps on two endpoints (run 9), from the early
-  `vtx_ready_reg` into a scan input.
-- **Port skew**: 132.3 ps at SS against 55.5 (286 of 1,025 port registers over), from
-  `vtx_ready_reg` at 288 ps against a mean of 420 ps and the late free leaves on the east side.
-- **Clock slew**: 60.9 ps at TT against 60 on five register clock pins (run 8: 180.9 ps).
-- **`rtl` check**: 150 of 20,836 registers, all in lane 1's FMA, because synthesis leaves 48 of
-  its `stage2_product_sum` registers without a partner (run 8: 9,226).
-- **Timing models**: within 2.52 ps of flat timing on run 8's database after the port-net fix,
-  against 5 ps; not yet run on run 9's views.
-- **Release 1.0**: not made. The release run needs a recorded design with nothing open.
-
-Other known weaknesses:
-
-- CI takes about 32 minutes against the aim of 20 (a rehearsal on a clean clone with an empty
-  HOME took 32 min 22 s at commit `9802474`), most of it in global placement and the mutant runs.
+- Setup at SS is +5.3 ps, on `ip_tri_ready` into the plane store's tag counts: the 455 ps
+  input budget counts from a reference register clocked at 453 ps, six gates take 512 ps, and
+  the count registers are clocked at 363 ps, 90 ps before the reference, even with the two
+  BUFx2 that the port-branch step put in front of their gate.
+- Port skew at SS is 55.39 ps against 55.55 (`u_csr_ahb.snapshot_degenerate[31]_reg`), so a
+  change to the tree or its ECO can push it over.
+- The register clock arrivals spread over 209 ps at the tree stage (202 ps in run 9), with the
+  lanes' operand words, two gated levels deep, last. Hold repair pays for it with 1,866 hold
+  buffers (2.0% of the standard cells).
+- CI takes about 23 minutes against the aim of 20 (a rehearsal on a clean clone with an empty
+  HOME took 23 min 23 s at commit `4fdeb57`, beside a placement run), most of it in global
+  placement and the mutant runs.
 - The clock-gate checker reaches inside the design, which sign-off's bench may not, so it is in
   the project's own bench builds only and cannot catch a clock-gate mutant in sign-off's runs.
 - The timing models' clock-to-output arcs come from the late paths only, so a top level must time
   hold on the block's outputs from its netlist and SPEF (doc/integration.rst, Outline and views).
-- The tree's leaf-outlier step fed one new leaf buffer from the gates' part of the tree, which
-  put `vtx_ready_reg` 103 ps ahead of the port registers' mean; the ECO stage corrects it on the
-  routed database, and the tree step itself is not yet fixed.
-- The ECO's reroute stops with DRT-1231 on pins beside new cells, on nets that it did not
-  touch, and runs again with those nets unrouted (two extra routes in run 9).
-- The register clock arrivals spread over 202 ps at the tree stage (146 ps in run 8), with the
-  operand words behind the lane gates last.
+- The `rtl` check proves 20,747 of 20,840 registers' next states and leaves 93 compare points
+  (the FMAs' `stage3_magnitude` bits behind the merged `stage2_product_sum` bits listed under
+  `[[retimed]]`) to 20,000 random cycles, which found no difference.
 - The top-level bench starts every flop at zero, so a gate that would miss the power-up reset
   cannot show there. The four-state check, the random-start runs and the netlist runs from
   random starts in `signoff` cover that case.
-- The block is 88,253 cells after synthesis against the specification's estimate of 52,000, at
+- The block is 88,243 cells after synthesis against the specification's estimate of 52,000, at
   the smallest lane count.
+- The SRAMs have a typical timing view only, no power view and no layout, so timing through them,
+  their power, the IR drop and DRC and LVS over them are estimates.
