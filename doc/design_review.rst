@@ -204,7 +204,8 @@ from its misses. Each row names the run or test that shows where it stands.
        tree and 12 ps at global route. Port branches balanced on the tree with delay buffers in
        front of shallow gates.
      - Run 10: 2,770 hops between leaf nets in place of 16,675; 1,866 hold buffers (533 after
-       the tree, 1,297 at global route, 36 in the ECO), 2.0% of the standard cells; register
+       the tree, 1,297 at global route, 36 in the ECO), 2.0% of the standard cells, and 2,747 HB
+       cells and hold buffers in all (2.9%); register
        arrivals 351.6 to 560.7 ps at SS after the tree (``make clock-report``); hold +6.5 ps at
        FF in ``signoff``
    * - C4
@@ -274,3 +275,10 @@ Hand-off checks
      - ``make check-views-load`` loads both into a wrapper.
      - ``check-views-load`` at the three corners and its damaged runs (the VDD pin on M8,
        ``vtx_valid`` renamed), on run 10's views
+   * - H5
+     - The committed release views could differ from the views of the signed-off build.
+     - medium
+     - ``make release`` writes them from ``build/views`` with a manifest of checksums, in a
+       clean checkout only, and ``[[rebuilt]]`` compares each committed view with the built one.
+     - Release run at ``1d22596`` (run 10 record, Release run): ``rebuilt`` 6 of 6, SIGNOFF
+       PASS

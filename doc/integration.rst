@@ -233,18 +233,18 @@ Functional ports   functional           held or ignored
 =====  ========  =====  ===============  ================  =======================
 Chain  Clock     Flops  In               Out               ``scan_out`` polarity
 =====  ========  =====  ===============  ================  =======================
-0      ``clk``   2,918  ``scan_in[0]``   ``scan_out[0]``   as shifted in
-1      ``clk``   2,918  ``scan_in[1]``   ``scan_out[1]``   as shifted in
-2      ``clk``   2,918  ``scan_in[2]``   ``scan_out[2]``   as shifted in
-3      ``clk``   2,917  ``scan_in[3]``   ``scan_out[3]``   inverted
-4      ``clk``   2,918  ``scan_in[4]``   ``scan_out[4]``   as shifted in
-5      ``clk``   2,918  ``scan_in[5]``   ``scan_out[5]``   as shifted in
-6      ``clk``   2,918  ``scan_in[6]``   ``scan_out[6]``   as shifted in
+0      ``clk``   2,910  ``scan_in[0]``   ``scan_out[0]``   as shifted in
+1      ``clk``   2,909  ``scan_in[1]``   ``scan_out[1]``   inverted
+2      ``clk``   2,910  ``scan_in[2]``   ``scan_out[2]``   as shifted in
+3      ``clk``   2,910  ``scan_in[3]``   ``scan_out[3]``   as shifted in
+4      ``clk``   2,910  ``scan_in[4]``   ``scan_out[4]``   as shifted in
+5      ``clk``   2,909  ``scan_in[5]``   ``scan_out[5]``   inverted
+6      ``clk``   2,910  ``scan_in[6]``   ``scan_out[6]``   as shifted in
 7      ``hclk``  227    ``scan_in[7]``   ``scan_out[7]``   inverted
 =====  ========  =====  ===============  ================  =======================
 
-The chains are those of run 7, and the project's scan shift check passed on all eight
-through its final netlist. SDFHx1 has only an inverted output, so every stage inverts and
+The chains are those of run 10, as the tree stage ordered them again by leaf net, and the
+project's scan shift check passed on all eight through its final netlist. SDFHx1 has only an inverted output, so every stage inverts and
 a chain of odd length returns its bits inverted.
 
 Timing budgets

@@ -382,15 +382,20 @@ part (``make clock-report``). The operand words, whose gates sit behind the lane
 last. Hold is repaired with 6 ps over the SDC's 8 ps of uncertainty after the tree, because
 hold inside a block reads 4 to 6 ps worse in flat timing at the top than alone, and with 12 ps
 at global route, because extraction after detailed routing took 4 to 6 ps more in run 8. What
-is still missed after routing is repaired by the ECO stage on the routed database.
+is still missed after routing is repaired by the ECO stage on the routed database: signal
+slew from 290 ps (the cells allow 320), port registers more than 35 ps off the mean once it
+acts, and hold with 6 ps of margin on the route stage's extraction. It runs again on its own
+routed database and extraction while a round ends with a miss, since the new cells' reroute
+moves its neighbours' wires (run 10: round 1 left one endpoint at -1.0 ps at FF, round 2
+closed it).
 
 Scan
 ----
 
 Every flip-flop but the two of the reset synchronizer is swapped for SDFHx1 in the
 database, and eight chains are stitched by location after global placement. Chain 7 holds
-only the 227 ``hclk`` registers, so no chain crosses a clock. Chains 0 to 6 hold 2,917 or
-2,918 ``clk`` registers each, in height bands. SDFHx1 has only an inverted output, so every
+only the 227 ``hclk`` registers, so no chain crosses a clock. Chains 0 to 6 hold 2,909 or
+2,910 ``clk`` registers each (run 10), in height bands. SDFHx1 has only an inverted output, so every
 stage inverts. No chain ends on the first stage of a synchronizer.
 
 A chain needs no lockup latch, because none crosses a clock. Shift mode runs on the same

@@ -258,6 +258,40 @@ Project checks on the same database (``make checks``, ``make check-views``, ``ma
    PASS check_views_load: plane_setup.lef with each of the three models, no error, no warning about the block
    PASS check_kit: build/kit is /opt/orfs/flow/platforms/asap7 without the layers above M7
 
+``scripts/clock_report.tcl`` on the final database, with its extraction:
+
+.. code-block:: text
+
+   clock  registers      min     mean      max   spread   groups
+   clk        20370    304.8    452.6    515.6    210.9      433
+   hclk         227    171.6    178.2    183.9     12.3        2
+   clk: 433 groups, group means from 387.1 to 514.1 ps
+   Clock tree buffers and inverters: BUFx12 2463, BUFx8 260, BUFx16f 4, BUFx2 9, BUFx4 45
+   Hold cells (HB* and hold repair buffers): 2747 of 95123 standard cells (2.9%)
+
+The hold repairs inserted 1,866 buffers; the other 881 HB cells of that count were in the
+design before the tree's hold repair (1,414 at the tree stage less the 533 that it added).
+The scan shift check passed on all eight chains (2,910, 2,909, 2,910, 2,910, 2,910, 2,909,
+2,910 and 227 flops) through the final netlist.
+
 Each view check's damaged run failed as it must (a pin moved one track, the VSS pin removed,
 the fast model read as the slow one, the VDD pin on M8, ``vtx_valid`` renamed), and so did the
 kit check's.
+
+Release run
+-----------
+
+``make release`` in a clean work tree at ``ec2bc39`` wrote ``release/1.0`` from ``build/views``,
+committed in ``1d22596`` with six ``[[rebuilt]]`` entries and the empty pending list. Then
+``signoff run signoff/plane_setup.toml -j 10 --release`` at ``1d22596`` on the same build:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS plane_setup: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures equal the recorded run's (setup 0.005293 ns, hold 0.006476 ns, 70.389 mW).
+
+Not run: the whole flow was not rebuilt a second time, so whether a rebuild gives the GDS,
+netlists and SPEF of the manifest to the byte was not checked.

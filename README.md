@@ -46,7 +46,10 @@ sinks, with BUFx2 delay buffers in front of the shallow gated branches that hold
 registers, so that those registers meet the port skew limit. At the tree stage the registers'
 arrivals spread from 351.6 to 560.7 ps at the slow corner (mean 479.0 ps, 2,748 buffers,
 `make clock-report`). The hold repairs added 1,866 buffers (533 after the tree, 1,297 at global
-route, 36 in the ECO), 2.0% of the standard cells. The ECO stage ran two rounds on the routed
+route, 36 in the ECO), 2.0% of the standard cells; `make clock-report` counts 2,747 HB cells
+and hold buffers at the end (2.9%), 881 of which stood in the design before the tree's hold
+repair (1,414 at the tree stage less the 533 that it added). On the final database with its
+extraction the register arrivals spread from 304.8 to 515.6 ps at SS (210.9 ps). The ECO stage ran two rounds on the routed
 database: the first took 139 pins over 290 ps of slew to none, put 33 clock buffers in front of
 early port registers and repaired hold, and the second repaired the one hold endpoint that the
 first round's reroute had left at -1.0 ps. The block is 95,123 standard cells after routing
@@ -101,14 +104,19 @@ NumPy. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7` and nothing of it
 ## Release 1.0
 
 Release 1.0 is the signed-off design of run 10: the flow of commit `ec2bc39`, built from an
-empty build folder (`make place`, `cts`, `route`, `eco`, `gds`, `views` at eight threads; the
-ECO's first round ran under `4fdeb57`, whose round body is the same), and the whole `signoff`
-run of commit `1d22596` on it. [release/1.0](release/1.0) holds the abstract (LEF), the timing
+empty build folder (`make place`, `cts`, `route`, `eco` and `gds` at eight threads, `make views`
+at four; the ECO's first round ran under `4fdeb57`, whose round body is the same), with the
+whole recorded `signoff` run from the work tree at `ec2bc39`. [release/1.0](release/1.0) holds the abstract (LEF), the timing
 models at SS, TT and FF (Liberty) and the SDC of each mode, and its manifest gives those and,
 by checksum and the command that remakes them, the GDS, the netlists with and without
 physical-only cells and the SPEF, which are not committed. The configuration's `[[rebuilt]]`
 entries compare the committed views with the ones just built. The release run, `signoff run
-signoff/plane_setup.toml --release`, RELEASE_RESULT
+signoff/plane_setup.toml -j 10 --release` at commit `1d22596` on the same build, ended in
+**SIGNOFF PASS** (30 checks passed, 4 not applicable): `rebuilt` 6 of 6, and `record` 23 of
+23 figures within 2% of [runs/signoff.csv](runs/signoff.csv), with the same figures as the
+recorded run: setup +5.3 ps at SS, hold +6.5 ps at FF, 70.39 mW, 88,243 synthesized cells,
+38,818 um2 of die, 351.45 lane cycles. The tag `v1.0` is on the commit that adds this section,
+which differs from `1d22596` only in documentation and run records.
 
 | View | Size | Check |
 |---|---|---|
