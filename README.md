@@ -39,7 +39,7 @@ corner ended in **SIGNOFF PASS** (28 checks passed, 6 not applicable), recorded 
 | Idle power at most 15% of the workload figure | 11.0% (2.721 of 24.754 mW, typical corner, routed; clock group 2.219 mW of the idle figure) | run 10, `make checks` |
 | Signals and power on M1 to M7 | nothing above M7; power takes 4.7%, 12.9% and 5.5% of the M5, M6 and M7 tracks, signals 16.0%, 3.7% and 2.2% | run 10, `make checks` |
 | DRC and LVS, no class of error beyond a stock block's | DRC 0 violations beyond the stock classes (23,646 markers in 15 stock rules); router 0 markers; LVS passes (7 of 7) | run 10 |
-| Clock slew at most 60 ps, port skew at most 5% of the period | 51.8 ps at TT; port skew 55.4 ps at SS against 55.55 (`clk`), 5.1 ps (`hclk`) | run 10 |
+| Clock slew and port skew (sign-off's limits: 60 ps at TT, 55.55 ps for `clk`, 125 ps for `hclk`) | 51.8 ps at TT; port skew 55.4 ps at SS against 55.55 (`clk`), 5.1 ps (`hclk`) | run 10 |
 
 The clock tree of run 10 has BUFx12 leaves of up to 30 sinks within 50 um, centred on their
 sinks, with BUFx2 delay buffers in front of the shallow gated branches that hold port
@@ -54,7 +54,7 @@ database: the first took 139 pins over 290 ps of slew to none, put 33 clock buff
 early port registers and repaired hold, and the second repaired the one hold endpoint that the
 first round's reroute had left at -1.0 ps. The block is 95,123 standard cells after routing
 (15,428 um2), with a total power of 70.4 mW at the workload (44.9 mW of it the SRAMs'
-estimate).
+Liberty power and the specification's estimates).
 
 The margins are thin in two places: setup at SS is +5.3 ps, on `ip_tri_ready` into the plane
 store's tag counts, and the port skew at SS is 0.16 ps inside its limit. Both are listed under
@@ -115,8 +115,8 @@ signoff/plane_setup.toml -j 10 --release` at commit `1d22596` on the same build,
 **SIGNOFF PASS** (30 checks passed, 4 not applicable): `rebuilt` 6 of 6, and `record` 23 of
 23 figures within 2% of [runs/signoff.csv](runs/signoff.csv), with the same figures as the
 recorded run: setup +5.3 ps at SS, hold +6.5 ps at FF, 70.39 mW, 88,243 synthesized cells,
-38,818 um2 of die, 351.45 lane cycles. The tag `v1.0` is on the commit that adds this section,
-which differs from `1d22596` only in documentation and run records.
+38,818 um2 of die, 351.45 lane cycles. The tag `v1.0` is on a later commit, which differs
+from `1d22596` only in documentation and run records.
 
 | View | Size | Check |
 |---|---|---|
