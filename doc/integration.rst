@@ -8,8 +8,9 @@ every copy is the same block. Its function, ports and registers are given in the
 specification and the interface document.
 
 The figures below are those of run 10, the signed-off design of release 1.0, unless a row
-names another run. Run 10 built the flow of commit ``ec2bc39`` from an empty build folder and
-had a whole ``signoff`` run on it that ended in SIGNOFF PASS (run record "Run 10: port branches
+names another run. Run 10 built the flow from an empty build folder (commit ``4fdeb57`` up
+to the ECO's first round, ``ec2bc39`` from its second round on) and had a whole ``signoff`` run
+on it that ended in SIGNOFF PASS (run record "Run 10: port branches
 balanced on the tree, signal-slew ECO, whole signoff run"), and the pin and strap places were
 read from its abstract. The macros have a typical timing view
 only, no power view, and no layout beyond their LEF pins. Timing through them, their

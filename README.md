@@ -15,9 +15,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **signed off**: run 10 built the flow of commit `ec2bc39` from an empty build
-folder, and the whole `signoff run signoff/plane_setup.toml --record` in both modes at every
-corner ended in **SIGNOFF PASS** (28 checks passed, 6 not applicable), recorded in
+The design is **signed off**: run 10 built the flow from an empty build folder, at commit
+`4fdeb57` through placement, the tree, routing and the ECO's first round, and at `ec2bc39`,
+which gives the ECO stage its rounds with the same first-round body, from the second round on
+(by that commit's make rule, run by hand, then `make gds` and `make views`). The whole `signoff
+run signoff/plane_setup.toml --record` in both modes at every corner ended in **SIGNOFF PASS** (28 checks passed, 6 not applicable), recorded in
 [runs/signoff.csv](runs/signoff.csv) (record
 [runs/10_port_branches_slew_eco.rst](runs/10_port_branches_slew_eco.rst)). `make checks`,
 `make check-views` and `make clock-report` passed on the same database, and
