@@ -427,6 +427,6 @@ Bench from zeros         every flop at zero                              A gate 
                                                                          four-state check, the random-start runs and
                                                                          the netlist runs from random starts in
                                                                          ``signoff`` cover that case.
-CI time                  23 min 23 s (a rehearsal on a clean clone)      Against the aim of 20, most of it in global
+CI time                  21 min 52 s (a rehearsal on a clean clone)      Against the aim of 20, most of it in global
                                                                          placement and the mutant runs.
 =======================  ==============================================  ===============================================

@@ -91,8 +91,9 @@ placement, the placed-design checks (unconstrained endpoints, constraints that m
 macros, supplies), `signoff run --early` on the placed database and the floorplan and scan
 check, also on two damaged copies that it must reject. CI places without the timing-driven
 passes (`PLACE_TIMING_DRIVEN=0`), which take 17 of the placement's 22 minutes and change
-nothing that its checks read. Even so CI takes about 23 minutes against the aim of 20 (a rehearsal on a clean clone with an
-empty HOME took 23 min 23 s at commit `4fdeb57`, beside a placement run).
+nothing that its checks read. Even so CI takes about 22 minutes against the aim of 20 (a rehearsal on a clean clone with an
+empty HOME took 21 min 52 s at commit `225bffa`, on an idle machine; 23 min 23 s at `4fdeb57`
+beside a placement run).
 
 `LANES` (3 to 5) overrides the lane count and `THREADS` the thread count of every tool, for
 example `make synth LANES=4 THREADS=4`.
@@ -154,9 +155,9 @@ Nothing is on the pending list. Known weaknesses:
 - The register clock arrivals spread over 209 ps at the tree stage (202 ps in run 9), with the
   lanes' operand words, two gated levels deep, last. Hold repair pays for it with 1,866 hold
   buffers (2.0% of the standard cells).
-- CI takes about 23 minutes against the aim of 20 (a rehearsal on a clean clone with an empty
-  HOME took 23 min 23 s at commit `4fdeb57`, beside a placement run), most of it in global
-  placement and the mutant runs.
+- CI takes about 22 minutes against the aim of 20 (a rehearsal on a clean clone with an empty
+  HOME took 21 min 52 s at commit `225bffa`), most of it in global placement and the mutant
+  runs.
 - The clock-gate checker reaches inside the design, which sign-off's bench may not, so it is in
   the project's own bench builds only and cannot catch a clock-gate mutant in sign-off's runs.
 - The timing models' clock-to-output arcs come from the late paths only, so a top level must time
