@@ -61,7 +61,11 @@ set repair_seconds [expr {[clock seconds] - $start}]
 # Legalization
 set start [clock seconds]
 detailed_placement
+# optimize_mirroring gives different orientations from one input when it runs on several
+# threads (tests/repro/mirroring_threads.sh), so it runs on one.
+set_thread_count 1
 optimize_mirroring
+set_thread_count $threads
 check_placement -verbose
 set legal_seconds [expr {[clock seconds] - $start}]
 global_connect
