@@ -13,20 +13,30 @@ proc clock_root {net} {
     return [$net getName]
 }
 
-# Port registers with their clock arrivals
-# Sign-off holds every register on a path from or to a port within 5% of the period (55.5 ps) of
-# the mean arrival of all the clock's registers, at each corner. These are the registers at the
-# end of a path from a stream or interpolator input, or at the start of a path to such an output,
-# clock gates aside.
+# Port registers with their clock latencies
+# Sign-off holds every clk register on a path from or to a port within 5% of the period (55.5 ps)
+# of the mean latency of all the clock's registers, at each corner. A register's latency there is
+# midway between its early and late arrival, from the SDC's clock_arrival helpers, so the flow
+# takes the same set and the same latency, at the slow corner, where the spread is widest.
+proc clock_latency {pin {corner slow}} {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times clk $corner]} { return Inf }
+    expr {[dict get $times clk $corner] * 1e12}
+}
+
 proc port_registers {} {
+    sta::worst_slack -max
     set names [dict create]
-    set inputs [get_ports {vtx_* ip*} -filter "direction == input"]
-    set outputs [get_ports {vtx_* ip*} -filter "direction == output"]
-    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-                      -unique_paths_to_endpoint] {
-        dict set names [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set clock [get_property $path endpoint_clock]
+        if {$clock in {"" NULL} || [get_name $clock] ne "clk"} continue
+        set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+        if {$cell ne ""} { dict set names [get_full_name $cell] 1 }
     }
-    foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1000] {
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1000] {
+        set clock [get_property $path startpoint_clock]
+        if {$clock in {"" NULL} || [get_name $clock] ne "clk"} continue
         set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
         if {$cell ne ""} { dict set names [get_full_name $cell] 1 }
     }
@@ -36,21 +46,14 @@ proc port_registers {} {
         if {[string match ICG* [get_property $cell ref_name]]} continue
         set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
         if {$pin eq ""} continue
-        lappend registers [list $name [get_property $pin arrival_max_rise]]
+        lappend registers [list $name [clock_latency $pin]]
     }
     return $registers
 }
 
-# Mean clock arrival over the core clock's flops, the reference of sign-off's port skew
+# Mean latency of the core clock's registers at the slow corner, sign-off's reference for port skew
 proc register_mean_arrival {} {
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -clock clk -clock_pins] {
-        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-        incr count
-    }
-    expr {$sum / $count}
+    mean_clock_arrival clk slow
 }
 
 # Worst port register against a reference arrival
@@ -65,4 +68,138 @@ proc port_skew {registers reference} {
         }
     }
     list $worst $worst_name
+}
+
+# Clock groups
+# A group is the set of registers below one clock gate, or the free registers on one leaf
+# buffer. Its head is that gate or buffer, and the head's input is where the group moves on the
+# ungated tree.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+proc group_head {net} {
+    set leaf NULL
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} break
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return $driver }
+        if {![string match BUF* $master]} break
+        if {$leaf eq "NULL"} { set leaf $driver }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $leaf
+}
+
+proc head_input {head} {
+    if {[string match ICG* [[$head getMaster] getName]]} { return [$head findITerm CLK] }
+    return [$head findITerm A]
+}
+
+proc pin_arrival {iterm} {
+    get_property [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
+        -filter "name == [[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}
+}
+
+# Late clock arrivals of a clock's registers by group head
+proc clock_groups {clock} {
+    set head_of_net [dict create]
+    set groups [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {![dict exists $head_of_net [$net getName]]} {
+            dict set head_of_net [$net getName] [group_head $net]
+        }
+        set head [dict get $head_of_net [$net getName]]
+        if {$head ne "NULL"} { dict lappend groups $head [get_property $pin arrival_max_rise] }
+    }
+    return $groups
+}
+
+# Spread of the registers and of the group means, with the earliest and latest groups
+proc group_summary {groups} {
+    set all {}
+    set means {}
+    dict for {head arrivals} $groups {
+        lappend all {*}$arrivals
+        lappend means [list [$head getName] [llength $arrivals] [mean $arrivals]]
+    }
+    set all [lsort -real $all]
+    set means [lsort -real -index 2 $means]
+    set lines [list [format "registers %d from %.1f to %.1f ps (spread %.1f, mean %.1f), %d groups with means from %.1f to %.1f (%.1f)" \
+        [llength $all] [lindex $all 0] [lindex $all end] [expr {[lindex $all end] - [lindex $all 0]}] [mean $all] \
+        [llength $means] [lindex $means 0 2] [lindex $means end 2] [expr {[lindex $means end 2] - [lindex $means 0 2]}]]]
+    foreach row [concat [lrange $means 0 2] [lrange $means end-2 end]] {
+        lappend lines [format "    %-86s %4d %6.1f" {*}$row]
+    }
+    return $lines
+}
+
+proc insert_clock_delay {iterm master} {
+    global clock_delay_index
+    if {![info exists clock_delay_index]} { set clock_delay_index 0 }
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master clkdelay_$clock_delay_index]
+    set net [odb::dbNet_create $block clkdelaynet_$clock_delay_index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lassign [[$iterm getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr clock_delay_index
+}
+
+# Nets of the ungated tree that a late head can move to: driven by a strong buffer below the
+# clock port, each with the latest arrival at its loads
+proc tree_taps {clock_port} {
+    set taps {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![regexp {^BUFx(8|12|16f)_} [[$driver getMaster] getName]]} continue
+        if {[clock_root $net] ne $clock_port} continue
+        set arrival 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+            set arrival [expr {max($arrival, [pin_arrival $iterm])}]
+        }
+        lassign [$driver getLocation] x y
+        lappend taps [list $net $x $y $arrival]
+    }
+    return $taps
+}
+
+# Clock buffers left without loads
+proc sweep_clock_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
 }

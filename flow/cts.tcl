@@ -1,6 +1,7 @@
 # Clock tree and post-tree timing repair
 
 source flow/settings.tcl
+source flow/common.tcl
 source flow/clock_branches.tcl
 set out build/cts
 file mkdir $out
@@ -49,11 +50,13 @@ repair_clock_inverters
 # 20 sinks gave the lanes' gated trees an extra level, and their registers then came 200 ps after
 # the free ones, with 50 ps hold misses that setup had no room to repair. BUFx12 drives each
 # leaf, because with BUFx8 leaves 812 register clock pins estimated over 50 ps at the slow corner
-# (worst 71.3 ps), and with BUFx12 70 (worst 58.9 ps), for the same slack after the repair.
+# (worst 71.3 ps), and with BUFx12 70 (worst 58.9 ps), for the same slack after the repair. The
+# builder's dummy loads (1,022 inverters in run 10, some of them CKINVDCx16 and SLVT) only even
+# out leaf delays, which the group balancing below does with far fewer cells, so none are used.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
-    -sink_clustering_buffer BUFx12_ASAP7_75t_L \
+    -sink_clustering_buffer BUFx12_ASAP7_75t_L -dont_use_dummy_load \
     -repair_clock_nets -apply_ndr none
 
 # Leaf outliers
@@ -153,6 +156,104 @@ foreach outlier $outliers {
 }
 set outlier_report "leaf outliers over 40 um: [llength $outliers], $moved moved to a nearer leaf, $added on new leaf buffers"
 puts $outlier_report
+
+# Small gated groups on one level
+# The tree builder gives a gate of 32 registers a buffer with four leaves of eight below it, two
+# levels that put the lanes' words late and cost five buffers a word. A group of up to 40
+# registers whose gate drives one buffer, and whose leaves clock registers only, is driven from
+# the gate by one BUFx12 at the registers' centre or, where they spread over more than 40 um
+# (width and height added), by two, each over its half along the longer side. One buffer over
+# a wider group gave 78 ps of clock slew at the slow corner.
+proc extent_um {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    list [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0]}]] \
+        [ord::dbu_to_microns [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+
+proc drive_from_centre {buffer iterms} {
+    set net [[$buffer findITerm Y] getNet]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        if {[$iterm getNet] ne $net} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
+set collapsed 0
+set split 0
+set collapsed_buffers 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL" || [llength [$gated getITerms]] != 2} continue
+    set top NULL
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isOutputSignal]} { set top [$iterm getInst] }
+    }
+    if {$top eq "NULL" || ![string match BUF* [[$top getMaster] getName]]} continue
+    set top_net [[$top findITerm Y] getNet]
+    set leaves {}
+    set sinks {}
+    set plain 1
+    foreach iterm [$top_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            lappend sinks $iterm
+            continue
+        }
+        lappend leaves $inst
+        foreach leaf_iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$leaf_iterm isOutputSignal]} continue
+            if {![regexp {^(SDF|DFF)} [[[$leaf_iterm getInst] getMaster] getName]]} { set plain 0 }
+            lappend sinks $leaf_iterm
+        }
+    }
+    if {!$plain || ![llength $leaves] || [llength $sinks] > 40} continue
+    lassign [extent_um $sinks] width height
+    if {$width + $height <= 40} {
+        drive_from_centre $top $sinks
+        set keep {}
+        incr collapsed
+    } else {
+        set axis [expr {$width >= $height ? 0 : 1}]
+        set sorted [lsort -command [list apply {{axis a b} {
+            expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+        }} $axis] $sinks]
+        set half [expr {[llength $sorted] / 2}]
+        set second [lindex $leaves 0]
+        [$second findITerm A] disconnect
+        [$second findITerm A] connect $gated
+        drive_from_centre $top [lrange $sorted 0 [expr {$half - 1}]]
+        drive_from_centre $second [lrange $sorted $half end]
+        set keep [list $second]
+        incr split
+    }
+    foreach leaf $leaves {
+        if {$leaf in $keep} continue
+        set leaf_net [[$leaf findITerm Y] getNet]
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $leaf_net
+        incr collapsed_buffers
+    }
+}
+set collapse_report "small gated groups on one level: $collapsed on one buffer, $split on two, $collapsed_buffers leaf buffers removed"
+puts $collapse_report
 
 # Leaf buffers at their sinks
 # Some leaf buffers stood well away from their flops after the tree was built (run 9: a lane leaf
@@ -267,19 +368,133 @@ foreach offset [leaf_offsets] {
 }
 append centre_report [format ", after legalization %d over 10 um, worst %.1f um" $far $worst_offset]
 
+# Constraints on the built tree
+# Reading the SDC again gives the port delays the reference pins of the mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+
+# Scan paths share the functional tree, so the repairs here also see them: scan_en is set free,
+# and the hold repair then covers each chain's hops between clock branches.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# Group balancing
+# The tree builder balances the gates' clock pins by its own estimate of the subtrees below
+# them, and in run 10 that put the big gated groups (the triangle unit's FMA, 357 registers)
+# 130 ps before the lane words behind its delay buffers. Each group is brought towards the
+# registers' mean, one step a round: a head more than 20 ps early gets a BUFx2 in front (about
+# 37 ps at the slow corner), and a head more than 20 ps late moves up past the buffer that drives
+# it, where that buffer is no slower than the head is late plus 20 ps and stands within 30 um.
+# A late head that cannot move up goes to a nearby net of the ungated tree that reaches it
+# earlier, two such heads a net at most.
+set groups [clock_groups clk]
+set balance_report [list "before balancing: [lindex [group_summary $groups] 0]"]
+set all_arrivals {}
+dict for {head arrivals} $groups { lappend all_arrivals {*}$arrivals }
+set balance_target [mean $all_arrivals]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set reach [ord::microns_to_dbu 30]
+set tap_loads [dict create]
+for {set round 1} {$round <= 8} {incr round} {
+    set hops 0
+    set moves 0
+    set delays 0
+    set taps {}
+    dict for {head arrivals} [clock_groups clk] {
+        set shift [expr {$balance_target - [mean $arrivals]}]
+        set input [head_input $head]
+        if {$shift > 20} {
+            insert_clock_delay $input $delay_master
+            incr delays
+            continue
+        }
+        if {$shift >= -20} continue
+
+        set driver [net_driver [$input getNet]]
+        if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+            set upper [[$driver findITerm A] getNet]
+            set upper_driver [net_driver $upper]
+            set step [expr {[pin_arrival $input] - [pin_arrival [$driver findITerm A]]}]
+            if {[llength [$upper getBTerms]] == 0 && $upper_driver ne "NULL" && $step <= 20 - $shift
+                && [distance_um $head $upper_driver] <= 30} {
+                $input disconnect
+                $input connect $upper
+                incr hops
+                continue
+            }
+        }
+        if {$shift >= -25} continue
+
+        if {![llength $taps]} { set taps [tree_taps clk] }
+        set wanted [expr {[pin_arrival $input] + $shift}]
+        lassign [$head getLocation] head_x head_y
+        set best ""
+        foreach tap $taps {
+            lassign $tap net x y arrival
+            set distance [expr {abs($x - $head_x) + abs($y - $head_y)}]
+            if {$distance > $reach || $net eq [$input getNet]} continue
+            if {[dict exists $tap_loads [$net getName]] && [dict get $tap_loads [$net getName]] >= 2} continue
+            set gap [expr {$wanted - $arrival - 0.25 * [ord::dbu_to_microns $distance]}]
+            if {$gap < -10} continue
+            if {$best eq "" || $gap < [lindex $best 1]} { set best [list $net $gap] }
+        }
+        if {$best eq "" || [lindex $best 1] > -$shift - 10} continue
+        $input disconnect
+        $input connect [lindex $best 0]
+        dict incr tap_loads [[lindex $best 0] getName]
+        incr moves
+    }
+    estimate_parasitics -placement
+    set groups [clock_groups clk]
+    lappend balance_report "round $round, $hops heads up a buffer, $moves to a nearby net, $delays delay buffers: [lindex [group_summary $groups] 0]"
+    if {$hops + $moves + $delays == 0} break
+}
+# Outlier leaves
+# A register moved to a leaf buffer of its own beside it comes up to 70 ps before the rest of its
+# group, since one BUFx4 with one load is faster than a leaf of thirty. Each BUFx2 in front of
+# such a buffer adds about 37 ps.
+set outlier_delays 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_outlier_* [$inst getName]]} continue
+    set arrivals {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+        lappend arrivals [pin_arrival $iterm]
+    }
+    if {![llength $arrivals]} continue
+    set count [expr {int(round(($balance_target - [mean $arrivals]) / 37.0))}]
+    for {set stage 0} {$stage < $count} {incr stage} {
+        insert_clock_delay [$inst findITerm A] $delay_master
+        incr outlier_delays
+    }
+}
+lappend balance_report "delay buffers in front of outlier leaves: $outlier_delays"
+
+set swept [sweep_clock_buffers]
+detailed_placement
+global_connect
+estimate_parasitics -placement
+set groups [clock_groups clk]
+lappend balance_report "clock buffers left without loads removed: $swept"
+lappend balance_report {*}[group_summary $groups]
+puts [join $balance_report "\n"]
+
 # Scan chains in clock-branch order
 # The chains were stitched by place before the tree existed, so most hops joined flops of
 # different leaf nets, whose clocks differ by up to the tree's spread. In run 7, 1,439 of the
 # 1,611 hold misses at the slow corner before repair were scan inputs, and the repair put
 # delay cells on them. Each chain keeps its flops and its last flop, which is no synchronizer
 # first stage, and the others are ordered so that the flops of one leaf net follow each other,
-# the leaf nets in nearest-neighbour order from scan_in.
+# the leaf nets in nearest-neighbour order from scan_in. A hop into a leaf clocked more than
+# 5 ps after the one it leaves misses hold at the fast corner by about that much, so such a
+# hop counts 4 um for each ps over, and the order runs from late leaves to early ones where
+# they lie close.
 proc flop_point {inst} {
     set box [$inst getBBox]
     list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]
 }
 
-proc nearest_first {items x y} {
+proc nearest_first {items x y {arrival 0.0}} {
     set order {}
     while {[llength $items] > 0} {
         set best 0
@@ -288,6 +503,9 @@ proc nearest_first {items x y} {
         foreach item $items {
             lassign [lindex $item 1] item_x item_y
             set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+            if {[llength $item] > 2} {
+                set distance [expr {$distance + 4.0 * max(0.0, [lindex $item 2] - $arrival - 5.0)}]
+            }
             if {$distance < $best_distance} {
                 set best $index
                 set best_distance $distance
@@ -298,6 +516,7 @@ proc nearest_first {items x y} {
         lappend order $item
         set items [lreplace $items $best $best]
         lassign [lindex $item 1] x y
+        if {[llength $item] > 2} { set arrival [lindex $item 2] }
     }
     return $order
 }
@@ -350,7 +569,8 @@ dict for {chain flops} $chains {
             set sum_y [expr {$sum_y + $y}]
         }
         set count [llength $insts]
-        lappend groups [list $insts [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]]
+        set arrival [get_property [get_pins -of_objects [get_cells [[lindex $insts 0] getName]] -filter "name == CLK"] arrival_max_rise]
+        lappend groups [list $insts [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] $arrival]
     }
 
     # Scan_in's net starts at its port buffer or the port
@@ -364,7 +584,7 @@ dict for {chain flops} $chains {
     }
     set order {}
     lassign $start_point x y
-    foreach group [nearest_first $groups $x $y] {
+    foreach group [nearest_first $groups $x $y Inf] {
         set items {}
         foreach inst [lindex $group 0] {
             lappend items [list $inst [flop_point $inst]]
@@ -415,137 +635,28 @@ set scan_report [format "scan hops between leaf nets: %d before the new order, %
     $hops_before $hops_after $removed]
 puts $scan_report
 
-# Constraints on the built tree
-# Reading the SDC again gives the port delays the reference pins of the mean arrival.
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-
-# Scan paths share the functional tree, so the repairs here also see them: scan_en is set free,
-# and the hold repair then covers each chain's hops between clock branches.
-unset_case_analysis [get_ports scan_en]
+# Spare cells
+source flow/spare_cells.tcl
 estimate_parasitics -placement
 
-# Port registers onto the mean arrival
-# Sign-off measures port skew against the mean arrival of all of clk's flops, most of which sit
-# deep in the lanes' gated branches. The small gated branches of the plane store, the crossbar
-# and the stream's skid buffer came 55 to 72 ps early in run 9, so each gate above port
-# registers gets buffers in front of its clock pin until their mean lies within 25 ps of the
-# flops' mean. A free port register over 40 ps off moves to a leaf net of its own branch nearer
-# the mean, within 60 um.
-proc port_arrivals {registers} {
-    set result {}
-    foreach register $registers {
-        set name [lindex $register 0]
-        set pin [get_pins -of_objects [get_cells $name] -filter "name == CLK"]
-        lappend result [list $name [get_property $pin arrival_max_rise]]
-    }
-    return $result
-}
 
-proc branch_gate {inst} {
-    set root [[ord::get_db_block] findNet [clock_root [[$inst findITerm CLK] getNet]]]
-    foreach iterm [$root getITerms] {
-        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
-
+# Port registers against the mean
 set port_list [port_registers]
 set flop_mean [register_mean_arrival]
 lassign [port_skew $port_list $flop_mean] port_worst port_worst_name
-set port_report [list [format "port registers: %d, mean arrival of clk flops %.1f ps, worst port register %+.1f ps at %s" \
-    [llength $port_list] $flop_mean $port_worst $port_worst_name]]
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set delay_buffers 0
-set delayed_gates [dict create]
-for {set round 0} {$round < 6} {incr round} {
-    set by_gate [dict create]
-    foreach register $port_list {
-        lassign $register name arrival
-        set gate [branch_gate [sta::sta_to_db_inst [get_cells $name]]]
-        if {$gate ne "NULL"} { dict lappend by_gate [$gate getName] $arrival }
-    }
-    set added 0
-    dict for {gate_name arrivals} $by_gate {
-        set sum 0.0
-        foreach arrival $arrivals { set sum [expr {$sum + $arrival}] }
-        if {$flop_mean - $sum / [llength $arrivals] <= 25} continue
-        set gate [$block findInst $gate_name]
-        set clock_pin [$gate findITerm CLK]
-        set source [$clock_pin getNet]
-        set buffer [odb::dbInst_create $block $delay_master port_clkdelay_$delay_buffers]
-        set net [odb::dbNet_create $block port_clkdelaynet_$delay_buffers]
-        $net setSigType CLOCK
-        $clock_pin disconnect
-        [$buffer findITerm A] connect $source
-        [$buffer findITerm Y] connect $net
-        $clock_pin connect $net
-        lassign [$gate getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        dict incr delayed_gates $gate_name
-        incr delay_buffers
-        incr added
-    }
-    if {!$added} break
-    estimate_parasitics -placement
-    set port_list [port_arrivals $port_list]
-}
-dict for {gate_name count} $delayed_gates {
-    lappend port_report "$count delay buffers in front of $gate_name"
-}
-
-set leaf_drivers {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set buffer [leaf_driver $net]
-    if {$buffer eq "NULL"} continue
-    set gates 0
-    foreach iterm [$net getITerms] {
-        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} { incr gates }
-    }
-    if {$gates} continue
-    set arrival [get_property [get_pins "[$buffer getName]/Y"] arrival_max_rise]
-    lappend leaf_drivers [list $net $buffer $arrival [clock_root $net]]
-}
-set port_moved 0
-foreach register $port_list {
-    lassign $register name arrival
-    if {abs($arrival - $flop_mean) <= 40} continue
-    set inst [sta::sta_to_db_inst [get_cells $name]]
-    if {[branch_gate $inst] ne "NULL"} continue
-    set clock_pin [$inst findITerm CLK]
-    set root [clock_root [$clock_pin getNet]]
-    set best ""
-    foreach candidate $leaf_drivers {
-        lassign $candidate candidate_net driver driver_arrival candidate_root
-        # The leaf's own wire adds about 10 ps to its buffer's output arrival.
-        if {$candidate_root ne $root || abs($driver_arrival + 10 - $flop_mean) > 25} continue
-        set distance [distance_um $inst $driver]
-        if {$distance <= 60 && ($best eq "" || $distance < [lindex $best 1])} { set best [list $candidate_net $distance] }
-    }
-    if {$best eq ""} continue
-    $clock_pin disconnect
-    $clock_pin connect [lindex $best 0]
-    incr port_moved
-}
-if {$port_moved} { estimate_parasitics -placement }
-set port_list [port_arrivals $port_list]
-set flop_mean [register_mean_arrival]
-lassign [port_skew $port_list $flop_mean] port_worst port_worst_name
-lappend port_report "$port_moved free port registers moved to a leaf nearer the mean"
-lappend port_report [format "after balancing: mean arrival of clk flops %.1f ps, worst port register %+.1f ps at %s" \
-    $flop_mean $port_worst $port_worst_name]
-puts [join $port_report "\n"]
+set port_report [format "port registers: %d, mean latency of clk registers %.1f ps, worst port register %+.1f ps at %s" \
+    [llength $port_list] $flop_mean $port_worst $port_worst_name]
+puts $port_report
 
 set file [open $out/cts.rpt w]
 puts $file [join $sram_report "\n"]
 puts $file $outlier_report
+puts $file $collapse_report
 puts $file $centre_report
 puts $file $scan_report
-puts $file [join $port_report "\n"]
+puts $file $spare_report
+puts $file [join $balance_report "\n"]
+puts $file $port_report
 foreach corner {slow fast} {
     puts $file [format "before repair, %s: setup %.1f ps (total %.1f ps), hold %.1f ps (total %.1f ps)" $corner \
         [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
@@ -557,16 +668,25 @@ report_clock_latency > $out/latency_before_repair.rpt
 write_db $out/tree.odb
 
 # Timing repair
-# Hold gets 6 ps over the SDC's 8 ps of uncertainty, because hold inside a block reads 4 to 6 ps
-# worse in flat timing at the top than alone. Misses that routing leaves are repaired by the ECO
-# stage on the routed database. The HB delay cells, which the flow's *xp* pattern bars, are
-# freed for hold repair in LVT and RVT, since they give more delay for their area than BUFx2.
+# Hold is repaired here only to zero slack on placement estimates. The route stage repairs it
+# again with 12 ps of margin on global-route parasitics, and in run 10 a 6 ps margin here put in
+# 1,414 delay cells, many of which that later repair would have placed anyway. The HB delay
+# cells, which the flow's *xp* pattern bars, are freed for hold repair in LVT and RVT, since they
+# give more delay for their area than BUFx2. There were none in the design before this repair.
 set start [clock seconds]
 repair_timing -setup -setup_margin 0 -verbose
 set setup_seconds [expr {[clock seconds] - $start}]
 set start [clock seconds]
+proc hb_cells {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match HB* [[$inst getMaster] getName]]} { incr count }
+    }
+    return $count
+}
+set hb_before [hb_cells]
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 6 -verbose
+repair_timing -hold -hold_margin 0 -verbose
 set_dont_use $flow_dont_use
 set hold_seconds [expr {[clock seconds] - $start}]
 
@@ -592,7 +712,11 @@ puts $upsize_report
 
 # Legalization
 detailed_placement
+# optimize_mirroring gives different orientations from one input when it runs on several
+# threads (tests/repro/mirroring_threads.sh), so it runs on one.
+set_thread_count 1
 optimize_mirroring
+set_thread_count $threads
 check_placement -verbose
 global_connect
 write_db $out/plane_setup.odb
@@ -625,6 +749,7 @@ foreach pin [all_registers -clock_pins] {
     }
     if {$slew > 50} { incr slow_pins }
 }
+puts $file "HB cells: $hb_before before the hold repair, [hb_cells] after it"
 puts $file $upsize_report
 puts $file [format "clock slew at registers: worst %.1f ps at %s, %d pins over 50 ps" $worst_slew $worst_pin $slow_pins]
 set buffers 0

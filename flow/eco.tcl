@@ -53,14 +53,13 @@ foreach corner {slow fast} {
         $setup [sta::total_negative_slack -max -corner $corner] $hold [sta::total_negative_slack -min -corner $corner]]
     if {$setup < 0 || $hold < 0} { incr misses }
 }
-# The limit is 55.5 ps. This session reads an early port register up to 10 ps further from the
-# mean than sign-off does (run 9: vtx_ready_reg at -142.5 ps here, -132.3 ps in sign-off), so
-# the stage acts from 50 ps.
-set port_limit 50.0
+# Sign-off's limit is 55.5 ps. The stage acts from 40 ps, so that the release's aim of 45 ps
+# holds on sign-off's own extraction.
+set port_limit 40.0
 set port_registers [port_registers]
 set port_mean [register_mean_arrival]
 lassign [port_skew $port_registers $port_mean] port_worst port_worst_name
-puts $file [format "before, port registers: %d, mean arrival of clk flops %.1f ps, worst %+.1f ps at %s" \
+puts $file [format "before, port registers: %d, mean latency of clk registers %.1f ps, worst %+.1f ps at %s" \
     [llength $port_registers] $port_mean $port_worst $port_worst_name]
 if {abs($port_worst) > $port_limit} { incr misses }
 
@@ -131,7 +130,7 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
             set driver [$iterm getInst]
-            set arrival [get_property [get_pins "[$driver getName]/Y"] arrival_max_rise]
+            set arrival [clock_latency [get_pins "[$driver getName]/Y"]]
             lappend drivers [list $net $driver $arrival [clock_root $net]]
         }
     }
@@ -435,7 +434,7 @@ foreach corner {slow fast} {
 }
 set port_mean [register_mean_arrival]
 lassign [port_skew [port_registers] $port_mean] port_worst port_worst_name
-puts $file [format "after, port registers: mean arrival of clk flops %.1f ps, worst %+.1f ps at %s" $port_mean $port_worst $port_worst_name]
+puts $file [format "after, port registers: mean latency of clk registers %.1f ps, worst %+.1f ps at %s" $port_mean $port_worst $port_worst_name]
 tee -quiet -variable slew_text {report_check_types -max_slew -violators}
 puts $file "after, signal pins over 290 ps of slew: [regexp -all {\(VIOLATED\)} $slew_text]"
 puts $file "port registers moved: $port_moved, buffers in front of early ones: $port_buffers"

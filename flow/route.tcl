@@ -60,8 +60,12 @@ set start [clock seconds]
 repair_design
 repair_timing -setup -setup_margin 0 -verbose
 # Hold margin 12 ps: in run 8 the 6 ps margin gave +3.9 and -0.2 ps after the repair at the slow and
-# fast corners, and -1.7 and -4.1 ps once extracted after detailed routing.
+# fast corners, and -1.7 and -4.1 ps once extracted after detailed routing. The HB delay cells are
+# freed here as at the tree stage, since in run 10 this repair put in 1,297 BUFx2 and larger
+# buffers where fewer delay cells serve.
+unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 12 -verbose
+set_dont_use $flow_dont_use
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt

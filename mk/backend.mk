@@ -18,7 +18,8 @@ BACKEND_TIME := /usr/bin/time -f "%C: %e s, %M kB"
 .PHONY: cts route eco finish gds views signoff
 
 cts: $(CTS_ODB)
-$(CTS_ODB): $(PLACE_ODB) $(FUNC_SDC) flow/cts.tcl flow/clock_branches.tcl flow/settings.tcl
+$(CTS_ODB): $(PLACE_ODB) $(FUNC_SDC) flow/cts.tcl flow/clock_branches.tcl flow/spare_cells.tcl flow/common.tcl \
+	flow/settings.tcl
 	mkdir -p $(@D)
 	$(BACKEND_TIME) $(BACKEND_OPENROAD) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -n 20 $(@D)/cts.log; exit 1; }
 	cat $(@D)/cts.rpt

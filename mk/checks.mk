@@ -1,4 +1,5 @@
-# Project checks beside sign-off: four-state reset, SLVT share, idle power, track table, scan shift
+# Project checks beside sign-off: four-state reset, SLVT share, idle power, track table, scan shift,
+# spare cells
 
 CHECKS_DIR := build/checks
 CHECKS_DAMAGED := $(CHECKS_DIR)/damaged
@@ -12,14 +13,16 @@ CHECKS_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
 # The clock tree stage orders the chains again, so its list is the final one
 CHECKS_CHAINS := build/cts/chains.txt
 export SCAN_CHAINS := $(CHECKS_CHAINS)
+CHECKS_SPARES := build/cts/spare_cells.txt
 CHECKS_TYPICAL_LIBS = $(filter-out %fakeram,$(wildcard $(KIT)/lib/asap7sc7p5t_*_TT_*.lib))
 
 .PHONY: checks checks-damaged checks-netlist four-state four-state-damaged slvt-share slvt-share-damaged \
-	idle-power idle-power-damaged track-table track-table-damaged scan-shift scan-shift-damaged
+	idle-power idle-power-damaged track-table track-table-damaged scan-shift scan-shift-damaged \
+	spare-cells spare-cells-damaged
 
 checks:
 	status=0; \
-	for check in four-state slvt-share idle-power track-table scan-shift; do \
+	for check in four-state slvt-share idle-power track-table scan-shift spare-cells; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -28,7 +31,7 @@ checks:
 # the check fails.
 checks-damaged:
 	status=0; \
-	for check in four-state slvt-share idle-power track-table scan-shift; do \
+	for check in four-state slvt-share idle-power track-table scan-shift spare-cells; do \
 	    $(MAKE) --no-print-directory $$check-damaged || status=1; \
 	done; \
 	exit $$status
@@ -141,6 +144,29 @@ scan-shift-damaged: checks-netlist $(CHECKS_CELLS)
 	    grep -q "^FAIL scan_shift" $(CHECKS_DAMAGED)/scan_shift_$$damage.log || status=1; \
 	done; \
 	exit $$status
+
+# Spare cells against the list the clock tree stage wrote
+spare-cells:
+	test -f $(CHECKS_DATABASE) || { echo "FAIL: $(CHECKS_DATABASE) is missing"; exit 1; }
+	mkdir -p $(CHECKS_DIR)
+	CHECK_INPUT=$(CHECKS_DATABASE) SPARE_LIST=$(CHECKS_SPARES) SPARE_PLACES=$(CHECKS_DIR)/spare_places.txt \
+	    $(CHECKS_OPENROAD) scripts/check_spares.tcl \
+	    | grep -v "^\[" | tee $(CHECKS_DIR)/spare_cells.log
+	grep -q "^PASS" $(CHECKS_DIR)/spare_cells.log
+
+# A copy of the database without the first listed spare gate must fail and name that gate
+spare-cells-damaged:
+	test -f $(CHECKS_DATABASE) || { echo "FAIL: $(CHECKS_DATABASE) is missing"; exit 1; }
+	test -f $(CHECKS_SPARES) || { echo "FAIL: $(CHECKS_SPARES) is missing"; exit 1; }
+	mkdir -p $(CHECKS_DAMAGED)
+	spare=$$(awk '!/^#/ && $$2 !~ /^TIE/ { print $$1; exit }' $(CHECKS_SPARES)); \
+	test -n "$$spare" || { echo "FAIL: no spare gate in $(CHECKS_SPARES)"; exit 1; }; \
+	printf '%s\n' "read_db $(CHECKS_DATABASE)" "set inst [[ord::get_db_block] findInst $$spare]" \
+	    "\$$inst setDoNotTouch 0" "odb::dbInst_destroy \$$inst" "write_db $(CHECKS_DAMAGED)/spare_removed.odb" \
+	    | $(CHECKS_OPENROAD) /dev/stdin > $(CHECKS_DAMAGED)/spare_removed.log; \
+	CHECK_INPUT=$(CHECKS_DAMAGED)/spare_removed.odb SPARE_LIST=$(CHECKS_SPARES) $(CHECKS_OPENROAD) \
+	    scripts/check_spares.tcl | grep -v "^\[" | tee $(CHECKS_DAMAGED)/spare_cells.log || true; \
+	grep -q "^MISSING $$spare " $(CHECKS_DAMAGED)/spare_cells.log && grep -q "^FAIL" $(CHECKS_DAMAGED)/spare_cells.log
 
 # Clock arrivals per clock and gated group, tree buffers and hold cells, after the tree and at the end
 .PHONY: clock-report
