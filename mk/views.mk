@@ -123,10 +123,11 @@ check-views-load-damaged: $(VIEWS_TOP)
 	done; \
 	exit $$status
 
-# Release folder: the abstract, timing models and mode SDCs are copied in, and the manifest gives
-# every view with its checksum and the commit that made it. The GDS, netlists and SPEF stay out of
-# the repository and are given by checksum.
-RELEASE ?= 1.0
+# Release folder: the abstract, timing models, mode SDCs and the spare cells' places are copied in,
+# and the manifest gives every view with its checksum and the commit that made it. The GDS,
+# netlists and SPEF stay out of the repository and are given by checksum. SECOND_VIEWS names the
+# views folder of a second build of the same commit, whose checksums the manifest then compares.
+RELEASE ?= 1.1
 RELEASE_DIR := release/$(RELEASE)
 RELEASE_COMMITTED := $(VIEWS_DIR)/plane_setup.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/plane_setup_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/plane_setup_$(mode).sdc)
@@ -138,3 +139,4 @@ release:
 	mkdir -p $(RELEASE_DIR)
 	python3 scripts/release_manifest.py $(RELEASE_DIR) $(RELEASE_COMMITTED) -- $(RELEASE_BUILT)
 	cp $(RELEASE_COMMITTED) $(RELEASE_DIR)/
+	cp $(CHECKS_DIR)/spare_places.txt $(RELEASE_DIR)/spare_cells.txt

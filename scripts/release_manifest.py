@@ -52,13 +52,31 @@ def main():
     lines += [
         "",
         "Kept out of the repository, as the specification asks for GDS, netlists and SPEF. Each is",
-        f"remade by ``git checkout {commit[:12]} && make views`` in build/views:",
+        f"made again by ``make views`` in a clean checkout of commit ``{commit[:12]}``:",
         "",
     ]
     table = [("File", "Bytes", "SHA-256")]
     for path, size, sha in rows[len(committed):]:
         table.append((os.path.basename(path), str(size), sha))
     lines += rst_table(table)
+
+    # A second build of the same commit, if one is given, is compared file by file
+    second = os.environ.get("SECOND_VIEWS", "")
+    lines.append("")
+    if not second:
+        lines.append("No second build was compared with these checksums.")
+    else:
+        equal = []
+        different = []
+        for path, size, sha in rows:
+            other = os.path.join(second, os.path.basename(path))
+            if not os.path.isfile(other):
+                sys.exit(f"FAIL release_manifest: the second build has no {other}")
+            (equal if digest(other) == sha else different).append(os.path.basename(path))
+        lines.append(f"A second build of the same commit, from its own clean checkout and empty build folder, gave "
+                     f"the same SHA-256 for {len(equal)} of {len(rows)} files.")
+        if different:
+            lines.append("These differed: " + ", ".join(different) + ".")
     with open(os.path.join(release_dir, "MANIFEST.rst"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
