@@ -1,8 +1,8 @@
 Plane setup unit: design review
 ===============================
 
-The plan was reviewed before design work by reviewers who had no part in it and worked
-concrete cases through it. The table keeps each finding with its failing case, severity,
+The plan was read against the specification before design work in three independent passes,
+one for each kind of failure, each working concrete cases through it. The table keeps each finding with its failing case, severity,
 the fix that the design carries and the test or run that covers it. Runs named
 ``test=...`` are runs of the top-level testbench (``tb/plane_setup_tb.sv``).
 

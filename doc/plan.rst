@@ -378,8 +378,8 @@ Each gated branch gets a small tree of its own below its gate, so the branches' 
 differ by the depth of those trees. In run 8 after the tree, at the slow corner, the
 registers' arrivals lay between 386 and 531 ps (mean 441 ps), the gated groups' means between
 407 and 481 ps, and the latest single registers were free ones at the far end of the free
-part (``make clock-report``). The operand words, whose gates sit behind the lane gate, come
-last. Hold is repaired with 6 ps over the SDC's 8 ps of uncertainty after the tree, because
+part (``make clock-report``). Every clock gate takes ``clk`` or ``hclk`` directly, so no gated
+group sits behind another; the operand words' gates are one gate deep, like the lane gate. Hold is repaired with 6 ps over the SDC's 8 ps of uncertainty after the tree, because
 hold inside a block reads 4 to 6 ps worse in flat timing at the top than alone, and with 12 ps
 at global route, because extraction after detailed routing took 4 to 6 ps more in run 8. What
 is still missed after routing is repaired by the ECO stage on the routed database: signal

@@ -86,8 +86,10 @@ the tree stage's database:
    Hold cells (HB* and hold repair buffers): 1414 of 93726 standard cells (1.5%)
 
 The register arrivals still spread over 209 ps (run 9: 202 ps). The latest registers are the
-operand words of lane 2, whose gates sit behind the lane gate, so their branch is two gated
-levels deep, and the earliest groups are the triangle-constant FMA and the crossbar entries.
+operand words of lane 2, and the earliest groups are the triangle-constant FMA and the
+crossbar entries. (This record first said that the word gates sit behind the lane gate. They
+do not: every clock gate takes ``clk`` directly, and the words come late because the tree
+builder put up to five delay buffers in front of their gates, as run 11 shows.)
 The port-branch step moved only the port registers' branches; the spread inside the lanes,
 which the hold repair pays for, is left as it is.
 

@@ -118,8 +118,8 @@ signoff/plane_setup.toml -j 10 --release` at commit `1d22596` on the same build,
 **SIGNOFF PASS** (30 checks passed, 4 not applicable): `rebuilt` 6 of 6, and `record` 23 of
 23 figures within 2% of [runs/signoff.csv](runs/signoff.csv), with the same figures as the
 recorded run: setup +5.3 ps at SS, hold +6.5 ps at FF, 70.39 mW, 88,243 synthesized cells,
-38,818 um2 of die, 351.45 lane cycles. The tag `v1.0` is on a later commit, which differs
-from `1d22596` only in documentation and run records.
+38,818 um2 of die, 351.45 lane cycles. Release 1.0 is named by these commits; the
+repository keeps no tag.
 
 | View | Size | Check |
 |---|---|---|
@@ -139,8 +139,13 @@ signals as routed wire length over track length):
 | M6 | 12.90% | 3.66% | 83.45% |
 | M7 | 5.47% | 2.16% | 92.37% |
 
-Whether a rebuild gives the GDS, netlists and SPEF to the byte, as their checksums assume, was
-not checked.
+A clean checkout of `6634abe` built by `make signoff THREADS=8 SIGNOFF_FLAGS=--release` did not
+reproduce release 1.0: it ended in SIGNOFF FAIL on `rebuilt` alone (29 checks passed, `record`
+23 of 23 within 2%). Only the LEF was equal; the three timing models differed in 586 to 635
+entries and both SDCs in their port delays' reference register, and the GDS, netlists and SPEF
+differed from the manifest's checksums, with setup at SS +1.0 ps instead of +5.3. The cause is
+`optimize_mirroring`, which on several threads can flip a different few cells from one input
+(release 1.1, run 11).
 
 ## Open
 
