@@ -61,11 +61,9 @@ set repair_seconds [expr {[clock seconds] - $start}]
 # Legalization
 set start [clock seconds]
 detailed_placement
-# optimize_mirroring gives different orientations from one input when it runs on several
-# threads (tests/repro/mirroring_threads.sh), so it runs on one.
-set_thread_count 1
-optimize_mirroring
-set_thread_count $threads
+# No optimize_mirroring: from one input it flipped a different few cells in different builds,
+# at eight threads (tests/repro/mirroring_threads.sh) and at one within a full stage, and every
+# later stage then differs. It saved about 1% of wire length.
 check_placement -verbose
 set legal_seconds [expr {[clock seconds] - $start}]
 global_connect
