@@ -341,53 +341,85 @@ and one for each group of registers that loads together elsewhere. With no trian
 flight every gate is closed, and 300 registers (the port handshakes, the request valids,
 the tag allocation and the synchronizers) run on the free clock.
 
-Most of the idle power is the part of the tree that no gate stops, so that part is kept
-small. The tree builder uses the root buffer for every level above the leaves, so the root
-buffer is BUFx12, and each leaf is a BUFx12 with up to 30 sinks within 50 um. In run 7 the
-levels were BUFx16f and the leaves of the free part took five sinks on average, and the free
-part alone drew 3.3 of the 4.6 mW idle figure. Leaves of 30 sinks within 80 um (run 8) halved
-the free part, but a few flops were left on a leaf far from its buffer (one 117 um away), and
-that wire slowed the whole leaf past the 60 ps clock slew limit. After the tree, every flop or
-gate more than 40 um from its leaf buffer moves to the nearest leaf of the same branch within
-25 um, or to a new BUFx4 beside it. A flop's new buffer is fed from the input of the nearest
-leaf that clocks only flops, and a gate's from its old leaf's input, so that neither changes
-level. Every leaf buffer then goes to the centre of its sinks, since some stood up to 37 um
-away after the tree (run 9: a lane leaf 30 um from its 21 flops reached 60.9 ps of clock slew).
-After the repairs, a leaf whose flops estimate over 50 ps of slew at the slow corner gets a
-BUFx16f. Smaller leaves of 20 sinks were tried and dropped, because they put an extra level
-under the lanes' gates and left hold misses that setup could not pay for.
+The tree is built after placement, estimated on M5 wires. The macros' clock pins are taken
+off the net first and hung on the register tree next to a nearby clock gate afterwards, so
+that they are clocked with the registers that talk to them.
 
-Sign-off holds each port register within 55.5 ps (5% of the period) of the mean arrival of
-all ``clk`` flops, and most flops sit deep in the lanes' gated branches. The small gated
-branches at the block's edges (the plane store's count and state groups, the stream's skid
-buffer, the crossbar's request and port groups) are shallow, and in run 9 they came 52 to
-72 ps early. After the tree, each gate above port registers gets a BUFx2 in front of its
-clock pin, one round at a time, until its port registers' mean lies within 25 ps of the
-flops' mean. A free port register more than 40 ps off moves to a leaf of its own branch
-nearer the mean. In run 10 this took nine buffers in front of six gates and moved two
-registers, and the worst port register went from -128.9 to +35.6 ps of the mean at the slow
-corner after the tree.
+The tree builder (``clock_tree_synthesis``) makes the ungated part: a BUFx12 root, BUFx12 and
+BUFx8 levels, and BUFx12 leaves of up to 30 sinks within 50 um, whose sinks are the gates'
+clock pins and the 300 free registers. Below every gate it builds a small tree of its own, and
+it balances the gates' clock pins by its own estimate of those subtrees, with delay buffers in
+front of the gates whose subtrees it takes for shallow. That estimate is far off here. In run
+10 the triangle unit's FMA group (357 registers, three levels below its gate) landed at 426 ps
+at the slow corner, and lane 2's operand words (32 registers, two levels below the gate, five
+delay buffers in front of it) at 558 ps, so the register arrivals spread over 209 ps and the
+group means over 127 ps. Three things are done about it.
 
-The tree is built after placement. The macros' clock pins are taken off the net before the
-tree is built and hung on the register tree next to a nearby clock gate afterwards, so
-that they are clocked with the registers that talk to them. The tree is estimated on M5
-wires. After the tree the SDC is read again with the tree built, so that the port budgets
-count from the mean arrival at the registers, and timing is repaired at both corners.
+* Small groups on one level. A gate of up to 40 registers whose leaves clock registers only is
+  made to drive one BUFx12 at its registers' centre, or two where they spread over more than
+  40 um (width and height added), one over each half. The tree builder gives such a gate a
+  buffer with four leaves of eight below it. One buffer over a wider group reached 78 ps of
+  clock slew at the slow corner (run 11, trial B). This takes about 1,160 buffers out of the
+  gated branches.
+* No dummy loads. The builder's dummy loads (1,022 inverters in run 10, some of them SLVT
+  CKINVDCx16) only even out leaf delays, and they toggle with the clock, so none are used.
+* Group balancing. Each group (the registers below a gate, or the free registers on one leaf)
+  is brought towards the mean of all ``clk`` registers, one step a round, with the arrivals
+  estimated after each round. A head (the gate or leaf buffer) more than 20 ps early gets a
+  BUFx2 in front of it, about 37 ps at the slow corner. A head more than 20 ps late moves up
+  past the buffer that drives it, where that buffer is no slower than the head is late plus
+  20 ps and stands within 30 um, or else to a nearby net of the ungated tree that reaches it
+  earlier. A register left on a leaf buffer of its own gets BUFx2s in front of it, because one
+  BUFx4 with one load comes up to 70 ps before a leaf of thirty. Buffers left without loads are
+  removed.
 
-Each gated branch gets a small tree of its own below its gate, so the branches' arrivals
-differ by the depth of those trees. In run 8 after the tree, at the slow corner, the
-registers' arrivals lay between 386 and 531 ps (mean 441 ps), the gated groups' means between
-407 and 481 ps, and the latest single registers were free ones at the far end of the free
-part (``make clock-report``). Every clock gate takes ``clk`` or ``hclk`` directly, so no gated
-group sits behind another; the operand words' gates are one gate deep, like the lane gate. Hold is repaired with 6 ps over the SDC's 8 ps of uncertainty after the tree, because
-hold inside a block reads 4 to 6 ps worse in flat timing at the top than alone, and with 12 ps
-at global route, because extraction after detailed routing took 4 to 6 ps more in run 8. What
-is still missed after routing is repaired by the ECO stage on the routed database: signal
-slew from 290 ps (the cells allow 320), port registers more than 35 ps off the mean once it
-acts, and hold with 6 ps of margin on the route stage's extraction. It runs again on its own
-routed database and extraction while a round ends with a miss, since the new cells' reroute
-moves its neighbours' wires (run 10: round 1 left one endpoint at -1.0 ps at FF, round 2
-closed it).
+The tree builder's own options for this (``-balance_levels``, ``-delay_buffer_derate``,
+``-no_insertion_delay``) were tried first at the tree stage and changed nothing or made the
+spread worse (run 11). A first balancing that moved each head in one step to the tree net
+whose arrival matched diverged, because many heads moved at once onto the same upper nets and
+slowed them. The stepwise rounds converge in six or seven.
+
+Every clock gate takes ``clk`` or ``hclk`` directly, so no gated group sits behind another,
+and the operand words' gates are one gate deep like the lane gate. After the tree, every flop
+or gate more than 40 um from its leaf buffer moves to the nearest leaf of the same branch
+within 25 um, or to a new BUFx4 beside it, and every leaf buffer goes to the centre of its
+sinks (run 9: a lane leaf 30 um from its 21 flops reached 60.9 ps of clock slew). After the
+repairs, a leaf whose flops estimate over 50 ps of slew at the slow corner gets a BUFx16f.
+
+Sign-off holds each register on a path from or to a port within 55.5 ps (5% of the period)
+of the mean latency of all ``clk`` registers, a latency being midway between the early and the
+late arrival. The flow takes the same set of registers (every ``clk`` register on a port path,
+the AHB side's snapshot and the scan ends included) and the same latency and mean, from the
+SDC's clock-arrival helpers, and prints its figure at the tree stage and in each ECO round.
+With the groups balanced no port branch needs buffers of its own.
+
+After the tree the SDC is read again with the tree built, so that the port budgets count from
+the mean arrival at the registers, and the scan chains are ordered again (see Scan). Setup is
+then repaired, and hold only to zero slack, since the route stage repairs hold again with
+12 ps of margin on global-route parasitics. Both hold repairs may use the HB delay cells. No
+HB cell stands in the design before the tree stage's hold repair: the 881 that release 1.0's
+notes counted before it came from reading that repair's own summary line ("Inserted 533 hold
+buffers"), which counts fewer cells than it places (run 10: 1,414 HB cells after it, none in
+the tree database before it). What is still missed after routing is repaired by the ECO stage
+on the routed database: signal slew from 290 ps (the cells allow 320), port registers more
+than 35 ps off the mean, and hold with 6 ps of margin on the route stage's extraction. It runs
+again on its own routed database and extraction while a round ends with a miss.
+
+Spare cells
+-----------
+
+For later metal-only changes, 82 groups of spare gates stand on a grid of 16 rows (17.01 um
+apart) by 6 columns (24.3 um apart, counted from the bank strip's centre), so that the lanes,
+the gaps between the bank macros, the bank strip and the crossbar channel each hold some.
+Points on a macro or its halo are left out. Each group is a NAND2x1, a NOR2x1, an INVx1, a
+BUFx2 and an AO22x1 in RVT, with every input on the group's own TIELO cell and the outputs
+open. The kit has no two-input mux, so the AO22 with the group's inverter on the select
+serves as one. That is 492 cells, about 0.5% of the standard cells. The logic gates carry
+``dont_touch``, which keeps the repairs and the removal of unloaded buffers off them; no spare
+flop is placed, because a ``dont_touch`` flop stops the tree builder. The groups go in at the
+tree stage after the chain order and the removal of unloaded buffers, and ``make
+spare-cells`` checks after routing that every listed one is still there, tied and
+``dont_touch``. Their places are listed in the release folder.
 
 Scan
 ----
@@ -401,9 +433,12 @@ stage inverts. No chain ends on the first stage of a synchronizer.
 A chain needs no lockup latch, because none crosses a clock. Shift mode runs on the same
 tree, so a hop between two leaf nets is a hold path across the tree's spread. Once the tree
 is built, each chain is ordered again by leaf net: the flops of one leaf follow each other,
-and the leaves follow in nearest-neighbour order from ``scan_in``. The chain keeps its flops
-and its last flop, and the new order is written to ``build/cts/chains.txt``, which the scan
-shift check reads. In run 7, where the chains kept their placement order, 16,806 hops
+and the leaves follow in nearest-neighbour order from ``scan_in``. A hop into a leaf clocked
+more than 5 ps after the one it leaves misses hold at the fast corner by about that much, so
+such a hop counts 4 um for each ps over in that order, and the chain runs from late leaves to
+early ones where they lie close. This is done after the group balancing, whose arrivals it
+reads. The chain keeps its flops and its last flop, and the new order is written to
+``build/cts/chains.txt``, which the scan shift check reads. In run 7, where the chains kept their placement order, 16,806 hops
 crossed leaf nets, scan inputs were 1,439 of the 1,611 hold misses before repair, and the
 repair added about 16,300 delay cells. In run 8, 2,749 hops cross leaf nets and the repair
 after the tree added 1,345 hold buffers.

@@ -81,8 +81,10 @@ after each stage under `build/`, which should be a link to a scratch folder.
 | `make -f mk/bench.mk bench`, `make -f mk/bench.mk bench-lanes` | the eleven testbench runs at LANES = 3, and at 4 and 5, with the clock-gate checker bound in |
 | `make -f mk/bench.mk bench-random-start`, `bench-clock-gate-damaged`, `bench-macro-idle-damaged` | three runs from random starts for four seeds; the clock-gate checker on three inverted-clock gates, and the idle macro check on three RAMs held enabled, each of which must be caught |
 | `make -f mk/model.mk model-test`, `make recip-check` | the model's self-tests and the exhaustive reciprocal check |
-| `make checks`, `make checks-damaged` | the project's own checks, and each of them on a damaged input, which must fail |
-| `make release` | release/1.0: the abstract, timing models and mode SDCs from build/views, with a manifest of every view's checksum (needs a clean checkout) |
+| `make checks`, `make checks-damaged` | the project's own checks (four-state, SLVT share, idle power, track table, scan shift, spare cells), and each of them on a damaged input, which must fail |
+| `make release` | release/1.1: the abstract, timing models, mode SDCs and spare-cell places from build, with a manifest of every view's checksum (needs a clean checkout; `SECOND_VIEWS=DIR` compares a second build's views) |
+| `make spare-cells`, `make spare-cells-damaged` | every spare cell that the tree stage listed is still in the final database, tied and `dont_touch` (also in `make checks`); a copy with one removed must fail |
+| `tests/repro/mirroring_threads.sh` | the tree stage's repair, legalization and `optimize_mirroring` twice from one tree database at eight threads, with the number of distinct results after each step |
 | `make ci` | the checks of every landing |
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs
