@@ -58,6 +58,8 @@ write_sdc -no_timestamp $out/plane_setup.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out/plane_setup.spef
+# The SPEF header carries the time of writing, which two builds of one commit would not share
+exec sed -i {1,10s/^\*DATE ".*"$/*DATE ""/} $out/plane_setup.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $out/plane_setup.spef
 }

@@ -71,7 +71,10 @@ for index in result.layer_indexes():
 if errors:
     sys.exit("\n".join(errors))
 
-result.write(out_gds)
+# No date stamps, so that two builds of one commit give the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(out_gds, options)
 print(f"black boxes without layout: {', '.join(sorted(black_boxes)) or 'none'}")
 print(f"layers: {sorted({(result.get_info(i).layer, result.get_info(i).datatype) for i in result.layer_indexes()})}")
 print(f"wrote {out_gds}, {len(list(result.each_cell()))} cells")

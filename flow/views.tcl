@@ -75,6 +75,26 @@ if {[info exists ::env(VIEW_MODE)]} {
     set ::clock_tree_built 1
     read_sdc constraints/plane_setup_$mode.sdc
     write_sdc -no_timestamp $out/plane_setup_$mode.sdc
+
+    # write_sdc gives the macros' per-cell derates, one line for each library and edge, in an
+    # order that differs from run to run (tests/repro/write_sdc_order.sh). They stand together
+    # and their order means nothing, so they are sorted.
+    set channel [open $out/plane_setup_$mode.sdc r]
+    set lines [split [read -nonewline $channel] "\n"]
+    close $channel
+    set pattern {^set_timing_derate .*get_lib_cells}
+    set derates [lsearch -all -inline -regexp $lines $pattern]
+    set first [lsearch -regexp $lines $pattern]
+    set last [expr {$first + [llength $derates] - 1}]
+    if {$first >= 0} {
+        if {[lrange $lines $first $last] ne $derates} {
+            error "the per-cell derates in $out/plane_setup_$mode.sdc do not stand together"
+        }
+        set lines [lreplace $lines $first $last {*}[lsort $derates]]
+    }
+    set channel [open $out/plane_setup_$mode.sdc w]
+    puts $channel [join $lines "\n"]
+    close $channel
     exit
 }
 
