@@ -17,6 +17,8 @@ Run  Commit    Stage reached        WNS     TNS        Hold    Overflow  DRC    
 8    a698ad3   GDS, signoff         +18.5   0          -4.1    0         0      37,036      `08_gated_tree_scan_order.rst`
 9    613027c   GDS, signoff         +24.0   0          -1.3    0         0      37,036      `09_names_leaves_port_eco.rst`
 10   ec2bc39   GDS, signoff PASS    +9.1    0          +6.5    0         0      37,036      `10_port_branches_slew_eco.rst`
+11   008f436   tree stage, 7 trees  -55.3   -5,269     -34.9   not run   n/a    37,036      `11_tree_trials.rst`
+12   01576ba   GDS, signoff FAIL    +12.6   0          +6.2    0         0      37,036      `12_two_clean_builds.rst`
 ===  ========  ===================  ======  =========  ======  ========  =====  ==========  ===================================
 
 Run 1 is timed with fanout buffered and no wires. Runs 2 and 3 use ideal clocks and
@@ -27,3 +29,7 @@ database's, which went to the finish stage unchanged because its ECO stage did n
 Run 10's figures are those of its final database after the two ECO rounds (the finish stage's
 extraction); its whole ``signoff`` run read +5.3 ps of setup at SS and +6.5 ps of hold at FF, and
 passed.
+
+Run 11's figures are trial E's at the tree stage before repair, on run 10's placement. Run 12's
+are its final database's (the finish stage's extraction), and its whole ``signoff`` run read
+the same +12.6 ps of setup at SS and +6.2 ps of hold at FF; it failed on clock slew at TT.

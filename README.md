@@ -25,6 +25,12 @@ run signoff/plane_setup.toml --record` in both modes at every corner ended in **
 `make check-views` and `make clock-report` passed on the same database, and
 [signoff/pending](signoff/pending) is empty. Release 1.0 is described under Release below.
 
+Release 1.1 (a tree rebuilt for skew, spare cells, and a flow that repeats exactly) is not
+released yet. Its candidate, run 12, is two clean builds of commit `01576ba` that gave the same
+databases at every stage, and its whole `signoff` run ended in **SIGNOFF FAIL** on clock slew
+alone (73.1 ps at TT against 60, on 29 register clock pins of lane 0's operand words and
+leaves). The section Release 1.1 below gives its figures against the release's targets.
+
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Core clock 1,111 ps at SS, 5% OCV, 25 ps uncertainty | signoff, func: setup +5.3 ps at SS (+194.2 at TT, +294.1 at FF), TNS 0 | run 10 |
@@ -146,8 +152,47 @@ reproduce release 1.0: it ended in SIGNOFF FAIL on `rebuilt` alone (29 checks pa
 23 of 23 within 2%). Only the LEF was equal; the three timing models differed in 586 to 635
 entries and both SDCs in their port delays' reference register, and the GDS, netlists and SPEF
 differed from the manifest's checksums, with setup at SS +1.0 ps instead of +5.3. The cause is
-`optimize_mirroring`, which on several threads can flip a different few cells from one input
-(release 1.1, run 11).
+`optimize_mirroring`, which flipped a different few cells from one input in different sessions
+(run 12); it is left out of the flow since commit `b0bda76`.
+
+## Release 1.1 (not released)
+
+Release 1.1 rebuilds the clock tree for skew, adds spare cells and makes the flow repeat
+exactly, with the function, outline, pin order and testbench unchanged. The tree stage drives
+small gated groups on one level, builds no dummy loads and balances the groups to the mean
+(doc/plan.rst, Clock structure); seven trees were tried at the tree stage first (run 11,
+[runs/11_tree_trials.rst](runs/11_tree_trials.rst)). 82 groups of spare gates (492 cells) stand
+on a grid (doc/plan.rst, Spare cells), and `make spare-cells` checks them after routing. The
+flow's port registers are sign-off's set against sign-off's mean.
+
+Run 12 ([runs/12_two_clean_builds.rst](runs/12_two_clean_builds.rst)) built commit `01576ba`
+twice from clean checkouts at eight threads. Every stage's database was equal between the two,
+and six of the ten views were equal to the byte; the GDS and SPEF differed only in date stamps
+and the mode SDCs in the order of twelve derate lines, which commit `de9cdad` removes (checked
+on parts of the flow, not by two more builds). `make signoff` on the first ended in SIGNOFF FAIL
+on clock slew; `make checks`, `make check-views` and `make clock-report` passed on it. No
+release folder was made.
+
+| Item | Release 1.0 (run 10) | Run 12 | Target |
+|---|---|---|---|
+| `clk` register spread at SS, after the tree / at the end (`make clock-report`) | 209.1 / 210.9 ps | 138.5 / 95.3 ps | at most 100 (aim 80): missed after the tree |
+| Gated-group means at SS, highest less lowest, at the end | 127 ps | 88.1 ps | at most 60: missed |
+| Setup at SS, func (signoff) | +5.3 ps | +12.6 ps | at least +20: missed |
+| Port skew at SS, `clk` (signoff) | 55.39 ps | 34.28 ps | at most 45: met |
+| Hold at FF, both modes (signoff) | +6.5 ps | +6.2 ps | at least +5: met |
+| Hold buffers and HB cells, share of standard cells | 2.9% | 2.2% (2,000 of 92,715) | at most 1.0%: missed |
+| Idle against sustained (`make checks`) | 11.0% | 10.5% (2.565 of 24.340 mW) | at most 12.0%: met |
+| Clock group at the workload (`make checks`) | 4.044 mW | 3.642 mW | at most 4.12 mW: met |
+| The rest (`signoff`, outline, SLVT, IR, DRC, LVS, track table, throughput) | SIGNOFF PASS | SIGNOFF FAIL on clock slew (73.1 ps at TT); outline equal, SLVT 1.97%, IR 1.22%, DRC 0 beyond stock, LVS pass, power 69.99 mW, throughput 351 | SIGNOFF PASS: missed |
+
+What limits each miss, as read in run 12: the balancing at the tree stage did not settle (lane
+1's operand words stayed about 50 ps late, with no faster net near them), and the clock
+report's platform wire estimate at the tree stage differs from the flow's M5 estimate; setup
+is limited by a plane-store path (`tag_state` into `tag_avail`); of the 2,000 hold cells, 744
+come from the tree stage's repair and 1,256 after it, nearly all from the route stage's repair
+at 12 ps of margin; clock slew fails on two operand words of lane 0 that share one place and two leaves that
+the outlier step had grown. The next build needs a clock-slew repair in the ECO stage and a cap
+on the outlier step's additions before release 1.1 can be made from one `make signoff`.
 
 ## Open
 
@@ -160,8 +205,18 @@ Nothing is on the pending list. Known weaknesses:
 - Port skew at SS is 55.39 ps against 55.55 (`u_csr_ahb.snapshot_degenerate[31]_reg`), so a
   change to the tree or its ECO can push it over.
 - The register clock arrivals spread over 209 ps at the tree stage (202 ps in run 9), with the
-  lanes' operand words, two gated levels deep, last. Hold repair pays for it with 1,866 hold
-  buffers (2.0% of the standard cells).
+  lanes' operand words last, behind up to five delay buffers that the tree builder put in front
+  of their gates. Hold repair pays for it with 1,866 hold buffers (2.0% of the standard cells).
+  Release 1.1's tree (run 12) takes the spread to 95.3 ps at the end but fails clock slew.
+- Release 1.1 is not made: run 12 failed sign-off on clock slew, and four of its targets are
+  missed (Release 1.1 above).
+- The flow's byte-for-byte repeatability of the GDS, SPEF and mode SDCs (commit `de9cdad`) was
+  checked on parts of the flow only; two full builds at that commit were not compared.
+- `optimize_mirroring` flipped a different few cells from one input in different sessions, at
+  eight threads (`tests/repro/mirroring_threads.sh`: 2 distinct results of 2) and, within a full
+  placement stage, at one. The cause inside the tool was not traced; the flow leaves the step
+  out. `write_sdc`'s order of the per-cell derates varied between sessions too, which
+  `tests/repro/write_sdc_order.sh` did not reproduce in eight runs; the flow sorts those lines.
 - CI takes about 22 minutes against the aim of 20 (a rehearsal on a clean clone with an empty
   HOME took 21 min 52 s at commit `225bffa`), most of it in global placement and the mutant
   runs.
