@@ -121,7 +121,8 @@ whole recorded `signoff` run from the work tree at `ec2bc39`. [release/1.0](rele
 models at SS, TT and FF (Liberty) and the SDC of each mode, and its manifest gives those and,
 by checksum and the command that remakes them, the GDS, the netlists with and without
 physical-only cells and the SPEF, which are not committed. The configuration's `[[rebuilt]]`
-entries compare the committed views with the ones just built. The release run, `signoff run
+entries compared the committed views with the ones just built; commit `f860d5b`, on the way
+to release 1.1, dropped them, because a rebuilt tree moves the port timing that the 1.0 models hold. The release run, `signoff run
 signoff/plane_setup.toml -j 10 --release` at commit `1d22596` on the same build, ended in
 **SIGNOFF PASS** (30 checks passed, 4 not applicable): `rebuilt` 6 of 6, and `record` 23 of
 23 figures within 2% of [runs/signoff.csv](runs/signoff.csv), with the same figures as the
