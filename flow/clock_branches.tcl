@@ -3,10 +3,7 @@
 # Net at the top of a buffered clock branch (a gate's output or the clock port's net)
 proc clock_root {net} {
     while {[llength [$net getBTerms]] == 0} {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
+        set driver [net_driver $net]
         if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
         set net [[$driver findITerm A] getNet]
     }
@@ -183,8 +180,8 @@ proc tree_taps {clock_port} {
     return $taps
 }
 
-# Clock buffers left without loads
-proc sweep_clock_buffers {} {
+# Buffers left without loads, on clock nets or on the others
+proc sweep_buffers {clock} {
     set block [ord::get_db_block]
     set removed 0
     set found 1
@@ -193,10 +190,10 @@ proc sweep_clock_buffers {} {
         foreach inst [$block getInsts] {
             if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
             set net [[$inst findITerm Y] getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+            if {($net ne "NULL" && [$net getSigType] eq "CLOCK") != $clock} continue
             odb::dbInst_destroy $inst
-            odb::dbNet_destroy $net
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
             incr removed
             set found 1
         }

@@ -69,11 +69,8 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 # pins, and in run 9 a buffer fed from such a leaf's input clocked vtx_ready_reg 132 ps before
 # the mean. A gate's new buffer stays at its old leaf's level.
 proc leaf_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            return [$iterm getInst]
-        }
-    }
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} { return $driver }
     return NULL
 }
 
@@ -470,7 +467,7 @@ foreach inst [$block getInsts] {
 }
 lappend balance_report "delay buffers in front of outlier leaves: $outlier_delays"
 
-set swept [sweep_clock_buffers]
+set swept [sweep_buffers 1]
 detailed_placement
 global_connect
 estimate_parasitics -placement
@@ -569,7 +566,7 @@ dict for {chain flops} $chains {
             set sum_y [expr {$sum_y + $y}]
         }
         set count [llength $insts]
-        set arrival [get_property [get_pins -of_objects [get_cells [[lindex $insts 0] getName]] -filter "name == CLK"] arrival_max_rise]
+        set arrival [pin_arrival [[lindex $insts 0] findITerm CLK]]
         lappend groups [list $insts [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] $arrival]
     }
 
@@ -616,21 +613,7 @@ dict for {chain flops} $chains {
 close $reordered
 
 # Buffers that fed only scan inputs now drive nothing
-set removed 0
-set found 1
-while {$found} {
-    set found 0
-    foreach inst [$block getInsts] {
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        set net [[$inst findITerm Y] getNet]
-        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
-        odb::dbInst_destroy $inst
-        if {$net ne "NULL"} { odb::dbNet_destroy $net }
-        incr removed
-        set found 1
-    }
-}
+set removed [sweep_buffers 0]
 set scan_report [format "scan hops between leaf nets: %d before the new order, %d after; %d buffers left without loads removed" \
     $hops_before $hops_after $removed]
 puts $scan_report
