@@ -23,7 +23,7 @@ run signoff/plane_setup.toml --record` in both modes at every corner ended in **
 [runs/signoff.csv](runs/signoff.csv) (record
 [runs/10_port_branches_slew_eco.rst](runs/10_port_branches_slew_eco.rst)). `make checks`,
 `make check-views` and `make clock-report` passed on the same database, and
-[signoff/pending](signoff/pending) is empty. Release 1.0 is described under Release below.
+[signoff/pending](signoff/pending) was empty for it. Release 1.0 is described under Release below.
 
 Release 1.1 (a tree rebuilt for skew, spare cells, and a flow that repeats exactly) is not
 released yet. Its candidate, run 12, is two clean builds of commit `01576ba` that gave the same
@@ -197,7 +197,7 @@ on the outlier step's additions before release 1.1 can be made from one `make si
 
 ## Open
 
-Nothing is on the pending list. Known weaknesses:
+[signoff/pending](signoff/pending) holds run 12's clock slew miss (73.1 ps at TT) and release 1.1's four missed targets, each with its figure. Known weaknesses:
 
 - Setup at SS is +5.3 ps, on `ip_tri_ready` into the plane store's tag counts: the 455 ps
   input budget counts from a reference register clocked at 453 ps, six gates take 512 ps, and
