@@ -44,6 +44,9 @@ foreach corner {slow fast} {
     read_spef -corner $corner $input_spef
 }
 
+# The release aims at 20 ps of setup at the slow corner, above the spread of independent builds,
+# so the round repairs setup up to that margin. Only a negative slack calls another round.
+set setup_margin 20.0
 set file [open $out/eco.rpt w]
 set misses 0
 foreach corner {slow fast} {
@@ -51,7 +54,7 @@ foreach corner {slow fast} {
     set hold [sta::worst_slack -min -corner $corner]
     puts $file [format "before, %s: setup %.1f ps (total %.1f ps), hold %.1f ps (total %.1f ps)" $corner \
         $setup [sta::total_negative_slack -max -corner $corner] $hold [sta::total_negative_slack -min -corner $corner]]
-    if {$setup < 0 || $hold < 0} { incr misses }
+    if {$setup < $setup_margin || $hold < 0} { incr misses }
 }
 # Sign-off's limit is 55.5 ps. The stage acts from 40 ps, so that the release's aim of 45 ps
 # holds on sign-off's own extraction.
@@ -72,6 +75,37 @@ tee -quiet -variable slew_text {report_check_types -max_slew -violators}
 set slew_pins [regexp -all {\(VIOLATED\)} $slew_text]
 puts $file "before, signal pins over 290 ps of slew: $slew_pins"
 if {$slew_pins > 0} { incr misses }
+
+# Clock pin slew
+# Sign-off allows 60 ps at the typical corner. On run 12's leaf nets the slow corner read 7 to 21%
+# above the typical one, so a clock net on which a register's clock pin sees more than 55 ps at the
+# slow corner is split.
+# The worst of them had a 25 ps edge at its BUFx12 and 73 ps at the far flops, from the wire's
+# resistance, so a larger driver would not have served.
+set clock_slew_limit 55.0
+proc slow_clock_nets {limit} {
+    set nets [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew <= $limit} continue
+        set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+        dict lappend nets [[$iterm getNet] getName] $slew
+    }
+    set result {}
+    dict for {name slews} $nets {
+        lappend result [list [[ord::get_db_block] findNet $name] [tcl::mathfunc::max {*}$slews] [llength $slews]]
+    }
+    return $result
+}
+set slow_clocks [slow_clock_nets $clock_slew_limit]
+set clock_slew_pins 0
+foreach entry $slow_clocks {
+    lassign $entry net worst count
+    incr clock_slew_pins $count
+    puts $file [format "before, clock net %s: %d sinks over %.0f ps, worst %.1f ps" [$net getName] $count $clock_slew_limit $worst]
+}
+puts $file "before, clock pins over $clock_slew_limit ps of slew: $clock_slew_pins"
+if {$clock_slew_pins > 0} { incr misses }
 close $file
 
 if {$misses == 0} {
@@ -80,7 +114,7 @@ if {$misses == 0} {
     file copy -force $input_odb $out/plane_setup.odb
     file mtime $out/plane_setup.odb [clock seconds]
     set file [open $out/eco.rpt a]
-    puts $file "no setup, hold or port skew miss, database unchanged"
+    puts $file "no setup, hold, port skew or slew miss, database unchanged"
     puts $file "misses after: 0"
     close $file
     exit
@@ -100,11 +134,12 @@ set before {}
 foreach net [$block getNets] {
     if {![$net isSpecial]} { dict set before [$net getName] [net_pins $net] }
 }
-set placed {}
+# Masters are taken here, since a cell that the repair resizes must move off its neighbours.
 set existing [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { lappend placed $inst }
     dict set existing [$inst getName] 1
+    if {[$inst getPlacementStatus] eq "PLACED"} { dict set masters [$inst getName] [[$inst getMaster] getName] }
 }
 
 # Repair
@@ -189,10 +224,64 @@ dict for {net_name insts} $early_nets {
 }
 puts "port registers: $port_moved moved to an earlier clock net, $port_buffers buffers in front of early ones"
 
+# Clock nets over the slew limit
+# Each is cut in two along the longer side of its sinks' box. The driver keeps the lower half and
+# moves to its centre, and a buffer of the same size, fed from the driver's input, takes the other.
+set relocated [dict create]
+set clock_splits 0
+foreach entry $slow_clocks {
+    set net [lindex $entry 0]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        puts "clock net [$net getName] has no buffer driver and is left as it is"
+        continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] < 2} continue
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set kept [lrange $sinks 0 [expr {$half - 1}]]
+    set moved [lrange $sinks $half end]
+
+    set buffer [odb::dbInst_create $block [$driver getMaster] clock_split_$clock_splits]
+    set split_net [odb::dbNet_create $block clock_split_net_$clock_splits]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $split_net
+    foreach sink $moved {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $split_net
+    }
+    foreach part [list $kept $moved] inst [list $driver $buffer] {
+        set sum_x 0
+        set sum_y 0
+        foreach sink $part {
+            incr sum_x [lindex $sink 1]
+            incr sum_y [lindex $sink 2]
+        }
+        $inst setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+        $inst setPlacementStatus PLACED
+    }
+    dict set relocated [$driver getName] 1
+    incr clock_splits
+}
+puts "clock nets split for slew: $clock_splits"
+
 repair_design -verbose
-repair_timing -setup -setup_margin 0 -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 6 -verbose
+# The reroute took 3.6 ps of hold at the fast corner in the first run of the stage with clock
+# splits, so the repair aims at 9 ps.
+repair_timing -hold -hold_margin 9 -verbose
 
 # Hold endpoints that repair_timing leaves (RSZ-0064) get a delay cell of their own, where setup
 # has room for it.
@@ -220,16 +309,16 @@ set_dont_use $flow_dont_use
 # moved none of the new cells and left them on top of others (run 8: "Total cells: 0", 121
 # overlaps, DPL-0033). Each new or resized cell goes instead to the nearest free gap of a row
 # around it, one site clear of its neighbours, and every other cell stays where it is.
-set masters {}
-foreach inst $placed {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
 set moving {}
 set is_moving [dict create]
+# A cell resized to the same width or narrower (a Vt swap) keeps its place.
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $existing $name]
-        || ([dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName])} {
+    set grown 0
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        set grown [expr {[[$inst getMaster] getWidth] > [[[ord::get_db] findMaster [dict get $masters $name]] getWidth]}]
+    }
+    if {![dict exists $existing $name] || [dict exists $relocated $name] || $grown} {
         lappend moving $inst
         dict set is_moving $name 1
     }
@@ -372,34 +461,66 @@ puts "neighbour nets unrouted: $neighbours"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 set repair_seconds [expr {[clock seconds] - $start}]
 
+proc marker_nets {report} {
+    set names {}
+    if {![file exists $report]} { return $names }
+    set channel [open $report r]
+    foreach line [split [read $channel] "\n"] {
+        if {![string match "*srcs:*" $line]} continue
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            if {$name ni {VDD VSS} && $name ni $names} { lappend names $name }
+        }
+    }
+    close $channel
+    return $names
+}
+
 # Reroute and fill
 # The router can stop on a pin of a net that the ECO left alone, whose old wire now blocks every
 # access point to it (DRT-1231, run 9: two flop D pins beside new cells). Those nets lose their
 # wires too and the route runs again.
 set start [clock seconds]
 set access_retries 0
+set marker_retries 0
 set log_offset [expr {[file exists $out/eco.log] ? [file size $out/eco.log] : 0}]
-while {[catch {tee -variable route_text [list detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1]} message]} {
-    set text [expr {[info exists route_text] ? $route_text : ""}]
-    if {[file exists $out/eco.log]} {
-        set channel [open $out/eco.log r]
-        seek $channel $log_offset
-        append text [read $channel]
-        close $channel
-        set log_offset [file size $out/eco.log]
+while 1 {
+    file delete -force $out/drc.rpt
+    while {[catch {tee -variable route_text [list detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1]} message]} {
+        set text [expr {[info exists route_text] ? $route_text : ""}]
+        if {[file exists $out/eco.log]} {
+            set channel [open $out/eco.log r]
+            seek $channel $log_offset
+            append text [read $channel]
+            close $channel
+            set log_offset [file size $out/eco.log]
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {![llength $pins] || $access_retries >= 3} { error $message }
+        foreach {line pin} $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} { error "no instance for $pin" }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            puts "access retry: wire of [$net getName] removed for $pin"
+        }
+        incr access_retries
     }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {![llength $pins] || $access_retries >= 3} { error $message }
-    foreach {line pin} $pins {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} { error "no instance for $pin" }
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+
+    # Nets named in the router's markers lose their wires and are routed again, up to three times.
+    # The first run of the stage with clock splits and resized cells left 57 markers scattered
+    # over the block.
+    set marker_nets [marker_nets $out/drc.rpt]
+    if {![llength $marker_nets] || $marker_retries >= 3} break
+    foreach name $marker_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "router marker names net $name, which the block does not hold" }
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        puts "access retry: wire of [$net getName] removed for $pin"
     }
-    incr access_retries
+    puts "marker retry: wires of [llength $marker_nets] nets removed"
+    incr marker_retries
 }
 set detailed_seconds [expr {[clock seconds] - $start}]
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
@@ -437,8 +558,13 @@ lassign [port_skew [port_registers] $port_mean] port_worst port_worst_name
 puts $file [format "after, port registers: mean latency of clk registers %.1f ps, worst %+.1f ps at %s" $port_mean $port_worst $port_worst_name]
 tee -quiet -variable slew_text {report_check_types -max_slew -violators}
 puts $file "after, signal pins over 290 ps of slew: [regexp -all {\(VIOLATED\)} $slew_text]"
-puts $file "port registers moved: $port_moved, buffers in front of early ones: $port_buffers"
-puts $file "hold delay cells added by hand: $mends, rerouted nets: $changed, neighbour nets unrouted: $neighbours, routes again after DRT-1231: $access_retries, detailed route markers: $markers"
+set clock_slew_pins 0
+foreach entry [slow_clock_nets $clock_slew_limit] {
+    incr clock_slew_pins [lindex $entry 2]
+}
+puts $file "after, clock pins over $clock_slew_limit ps of slew: $clock_slew_pins"
+puts $file "port registers moved: $port_moved, buffers in front of early ones: $port_buffers, clock nets split: $clock_splits"
+puts $file "hold delay cells added by hand: $mends, rerouted nets: $changed, neighbour nets unrouted: $neighbours, routes again after DRT-1231: $access_retries, after router markers: $marker_retries, detailed route markers: $markers"
 puts $file [format "run time: repair %d s, detailed route %d s" $repair_seconds $detailed_seconds]
 # Misses left for another round
 set misses_after 0
@@ -447,5 +573,6 @@ foreach corner {slow fast} {
 }
 if {abs($port_worst) > $port_limit} { incr misses_after }
 if {[regexp -all {\(VIOLATED\)} $slew_text] > 0} { incr misses_after }
+if {$clock_slew_pins > 0} { incr misses_after }
 puts $file "misses after: $misses_after"
 close $file
