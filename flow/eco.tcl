@@ -479,13 +479,36 @@ proc marker_nets {report} {
 # The router can stop on a pin of a net that the ECO left alone, whose old wire now blocks every
 # access point to it (DRT-1231, run 9: two flop D pins beside new cells). Those nets lose their
 # wires too and the route runs again.
+# Split clock nets put large buffers among dense flops, and the router then could not clear
+# its markers around them with the old wires in place (57 and 178 markers left on run 12's
+# database, the same 178 after the nets named in them were routed again). Such a round, and
+# any whose route keeps markers after one more try, routes every signal net again from the
+# guides.
+proc destroy_signal_wires {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
 set start [clock seconds]
 set access_retries 0
 set marker_retries 0
+set full_reroute 0
+if {$clock_splits > 0} {
+    puts "full reroute: wires of [destroy_signal_wires] nets removed"
+    set full_reroute 1
+}
 set log_offset [expr {[file exists $out/eco.log] ? [file size $out/eco.log] : 0}]
 while 1 {
     file delete -force $out/drc.rpt
-    while {[catch {tee -variable route_text [list detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1]} message]} {
+    if {[catch {tee -variable route_text [list detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1]} message]} {
         set text [expr {[info exists route_text] ? $route_text : ""}]
         if {[file exists $out/eco.log]} {
             set channel [open $out/eco.log r]
@@ -495,7 +518,13 @@ while 1 {
             set log_offset [file size $out/eco.log]
         }
         set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-        if {![llength $pins] || $access_retries >= 3} { error $message }
+        if {![llength $pins]} { error $message }
+        if {$access_retries >= 3} {
+            if {$full_reroute} { error $message }
+            puts "full reroute: wires of [destroy_signal_wires] nets removed"
+            set full_reroute 1
+            continue
+        }
         foreach {line pin} $pins {
             set slash [string last / $pin]
             set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
@@ -506,21 +535,25 @@ while 1 {
             puts "access retry: wire of [$net getName] removed for $pin"
         }
         incr access_retries
+        continue
     }
 
-    # Nets named in the router's markers lose their wires and are routed again, up to three times.
-    # The first run of the stage with clock splits and resized cells left 57 markers scattered
-    # over the block.
     set marker_nets [marker_nets $out/drc.rpt]
-    if {![llength $marker_nets] || $marker_retries >= 3} break
-    foreach name $marker_nets {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { error "router marker names net $name, which the block does not hold" }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {![llength $marker_nets]} break
+    if {$marker_retries < 1} {
+        foreach name $marker_nets {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { error "router marker names net $name, which the block does not hold" }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        puts "marker retry: wires of [llength $marker_nets] nets removed"
+        incr marker_retries
+        continue
     }
-    puts "marker retry: wires of [llength $marker_nets] nets removed"
-    incr marker_retries
+    if {$full_reroute} break
+    puts "full reroute: wires of [destroy_signal_wires] nets removed"
+    set full_reroute 1
 }
 set detailed_seconds [expr {[clock seconds] - $start}]
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
@@ -564,7 +597,7 @@ foreach entry [slow_clock_nets $clock_slew_limit] {
 }
 puts $file "after, clock pins over $clock_slew_limit ps of slew: $clock_slew_pins"
 puts $file "port registers moved: $port_moved, buffers in front of early ones: $port_buffers, clock nets split: $clock_splits"
-puts $file "hold delay cells added by hand: $mends, rerouted nets: $changed, neighbour nets unrouted: $neighbours, routes again after DRT-1231: $access_retries, after router markers: $marker_retries, detailed route markers: $markers"
+puts $file "hold delay cells added by hand: $mends, rerouted nets: $changed, neighbour nets unrouted: $neighbours, routes again after DRT-1231: $access_retries, after router markers: $marker_retries, every signal net routed again: [expr {$full_reroute ? "yes" : "no"}], detailed route markers: $markers"
 puts $file [format "run time: repair %d s, detailed route %d s" $repair_seconds $detailed_seconds]
 # Misses left for another round
 set misses_after 0
