@@ -481,9 +481,12 @@ proc marker_nets {report} {
 # wires too and the route runs again.
 # Split clock nets put large buffers among dense flops, and the router then could not clear
 # its markers around them with the old wires in place (57 and 178 markers left on run 12's
-# database, the same 178 after the nets named in them were routed again). Such a round, and
-# any whose route keeps markers after one more try, routes every signal net again from the
-# guides.
+# database, the same 178 after the nets named in them were routed again). The first round
+# routes every signal net again from the guides when it splits clock nets. A later round, which
+# splits few if any, keeps the wires and their hold timing, and routes everything again only
+# when its markers stay after one more try. In run 13's trials the fast corner's hold came out
+# 3.6 ps under the repair's estimate after an incremental route and 6.1 ps under it after a
+# full one.
 proc destroy_signal_wires {} {
     set count 0
     foreach net [[ord::get_db_block] getNets] {
@@ -501,7 +504,7 @@ set start [clock seconds]
 set access_retries 0
 set marker_retries 0
 set full_reroute 0
-if {$clock_splits > 0} {
+if {$clock_splits > 0 && $eco_round == 1} {
     puts "full reroute: wires of [destroy_signal_wires] nets removed"
     set full_reroute 1
 }
