@@ -201,6 +201,7 @@ foreach register $port_registers {
 
 set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set port_buffers 0
+set port_index 0
 dict for {net_name insts} $early_nets {
     set sum_x 0
     set sum_y 0
@@ -209,8 +210,9 @@ dict for {net_name insts} $early_nets {
         incr sum_x $x
         incr sum_y $y
     }
-    set buffer [odb::dbInst_create $block $port_buffer_master port_clkbuf_$port_buffers]
-    set net [odb::dbNet_create $block port_clknet_$port_buffers]
+    while {[$block findInst port_clkbuf_$port_index] ne "NULL"} { incr port_index }
+    set buffer [odb::dbInst_create $block $port_buffer_master port_clkbuf_$port_index]
+    set net [odb::dbNet_create $block port_clknet_$port_index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [$block findNet $net_name]
     [$buffer findITerm Y] connect $net
@@ -229,6 +231,8 @@ puts "port registers: $port_moved moved to an earlier clock net, $port_buffers b
 # moves to its centre, and a buffer of the same size, fed from the driver's input, takes the other.
 set relocated [dict create]
 set clock_splits 0
+# Names go on from those of earlier rounds.
+set split_index 0
 foreach entry $slow_clocks {
     set net [lindex $entry 0]
     set driver [net_driver $net]
@@ -251,8 +255,9 @@ foreach entry $slow_clocks {
     set kept [lrange $sinks 0 [expr {$half - 1}]]
     set moved [lrange $sinks $half end]
 
-    set buffer [odb::dbInst_create $block [$driver getMaster] clock_split_$clock_splits]
-    set split_net [odb::dbNet_create $block clock_split_net_$clock_splits]
+    while {[$block findInst clock_split_$split_index] ne "NULL"} { incr split_index }
+    set buffer [odb::dbInst_create $block [$driver getMaster] clock_split_$split_index]
+    set split_net [odb::dbNet_create $block clock_split_net_$split_index]
     $split_net setSigType CLOCK
     [$buffer findITerm A] connect [[$driver findITerm A] getNet]
     [$buffer findITerm Y] connect $split_net
