@@ -402,8 +402,16 @@ notes counted before it came from reading that repair's own summary line ("Inser
 buffers"), which counts fewer cells than it places (run 10: 1,414 HB cells after it, none in
 the tree database before it). What is still missed after routing is repaired by the ECO stage
 on the routed database: signal slew from 290 ps (the cells allow 320), port registers more
-than 35 ps off the mean, and hold with 6 ps of margin on the route stage's extraction. It runs
-again on its own routed database and extraction while a round ends with a miss.
+than 35 ps off the mean, setup up to 20 ps of margin and hold up to 9 ps, on the route stage's
+extraction. A clock net on which a register's clock pin sees more than 55 ps of slew at the
+slow corner is cut in two along the longer side of its sinks, with a second buffer of the
+same size for one half. Sign-off's limit is 60 ps at the typical corner, and the slow corner
+reads 7 to 21% higher on such pins. The slew on these nets comes from the wire's resistance
+(run 12: a 25 ps edge at the BUFx12 and 73 ps at its far flops), so a larger driver would not
+help. The split buffers land among dense flops, where the router could not clear its markers
+with the old wires in place, so a first round that splits routes every signal net again from
+the global route's guides. The stage runs again on its own routed database and extraction
+while a round ends with a miss, and later rounds route only the nets they touch (run 13).
 
 Spare cells
 -----------

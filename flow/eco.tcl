@@ -284,8 +284,8 @@ puts "clock nets split for slew: $clock_splits"
 repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
-# The reroute took 3.6 ps of hold at the fast corner in the first run of the stage with clock
-# splits, so the repair aims at 9 ps.
+# The reroute takes up to 6.2 ps of hold at the fast corner from the repair's estimate (run 13),
+# so the repair aims at 9 ps.
 repair_timing -hold -hold_margin 9 -verbose
 
 # Hold endpoints that repair_timing leaves (RSZ-0064) get a delay cell of their own, where setup
@@ -490,8 +490,8 @@ proc marker_nets {report} {
 # routes every signal net again from the guides when it splits clock nets. A later round, which
 # splits few if any, keeps the wires and their hold timing, and routes everything again only
 # when its markers stay after one more try. In run 13's trials the fast corner's hold came out
-# 3.6 ps under the repair's estimate after an incremental route and 6.1 ps under it after a
-# full one.
+# 1.6 to 3.6 ps under the repair's estimate after an incremental route and 6.2 ps under it after
+# a full one.
 proc destroy_signal_wires {} {
     set count 0
     foreach net [[ord::get_db_block] getNets] {

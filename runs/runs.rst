@@ -19,6 +19,7 @@ Run  Commit    Stage reached        WNS     TNS        Hold    Overflow  DRC    
 10   ec2bc39   GDS, signoff PASS    +9.1    0          +6.5    0         0      37,036      `10_port_branches_slew_eco.rst`
 11   008f436   tree stage, 7 trees  -55.3   -5,269     -34.9   not run   n/a    37,036      `11_tree_trials.rst`
 12   01576ba   GDS, signoff FAIL    +12.6   0          +6.2    0         0      37,036      `12_two_clean_builds.rst`
+13   9e5899a   ECO on run 12, GDS   +26.0   0          +7.5    0         0      37,036      `13_clock_slew_eco.rst`
 ===  ========  ===================  ======  =========  ======  ========  =====  ==========  ===================================
 
 Run 1 is timed with fanout buffered and no wires. Runs 2 and 3 use ideal clocks and
@@ -33,3 +34,7 @@ passed.
 Run 11's figures are trial E's at the tree stage before repair, on run 10's placement. Run 12's
 are its final database's (the finish stage's extraction), and its whole ``signoff`` run read
 the same +12.6 ps of setup at SS and +6.2 ps of hold at FF; it failed on clock slew at TT.
+
+Run 13 is the ECO stage of ``9e5899a`` on run 12's routed database, followed by ``make signoff``
+at that commit; its figures are the whole ``signoff`` run's, which failed only on the pending
+row for clock slew that it no longer needed and on the recorded cell area (2.4% smaller).

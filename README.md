@@ -26,10 +26,13 @@ run signoff/plane_setup.toml --record` in both modes at every corner ended in **
 [signoff/pending](signoff/pending) was empty for it. Release 1.0 is described under Release below.
 
 Release 1.1 (a tree rebuilt for skew, spare cells, and a flow that repeats exactly) is not
-released yet. Its candidate, run 12, is two clean builds of commit `01576ba` that gave the same
-databases at every stage, and its whole `signoff` run ended in **SIGNOFF FAIL** on clock slew
-alone (73.1 ps at TT against 60, on 29 register clock pins of lane 0's operand words and
-leaves). The section Release 1.1 below gives its figures against the release's targets.
+released yet. Its first candidate, run 12 (two clean builds of `01576ba`), failed sign-off on
+clock slew alone. Run 13 added a clock-slew repair to the ECO stage and ran that stage of
+commit `9e5899a` on run 12's routed database, followed by `make signoff` at the same commit:
+every measured item of `signoff` passed, and it ended in SIGNOFF FAIL only on the pending row
+for clock slew, which it no longer needed, and on the record's cell area (2.4% smaller than
+release 1.0's). One clean `make signoff` of the final commit and the release run are still to
+be made. The section Release 1.1 below gives the figures against the release's targets.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -164,53 +167,62 @@ small gated groups on one level, builds no dummy loads and balances the groups t
 (doc/plan.rst, Clock structure); seven trees were tried at the tree stage first (run 11,
 [runs/11_tree_trials.rst](runs/11_tree_trials.rst)). 82 groups of spare gates (492 cells) stand
 on a grid (doc/plan.rst, Spare cells), and `make spare-cells` checks them after routing. The
-flow's port registers are sign-off's set against sign-off's mean.
+flow's port registers are sign-off's set against sign-off's mean. The ECO stage splits clock
+nets whose register clock pins read over 55 ps of slew at SS, repairs setup to 20 ps and hold
+to 9 ps, and a first round that splits routes every signal net again (doc/plan.rst, Clock
+structure).
 
 Run 12 ([runs/12_two_clean_builds.rst](runs/12_two_clean_builds.rst)) built commit `01576ba`
 twice from clean checkouts at eight threads. Every stage's database was equal between the two,
 and six of the ten views were equal to the byte; the GDS and SPEF differed only in date stamps
-and the mode SDCs in the order of twelve derate lines, which commit `de9cdad` removes (checked
-on parts of the flow, not by two more builds). `make signoff` on the first ended in SIGNOFF FAIL
-on clock slew; `make checks`, `make check-views` and `make clock-report` passed on it. No
-release folder was made.
+and the mode SDCs in the order of twelve derate lines, which commit `de9cdad` removes. It
+failed sign-off on clock slew (73.1 ps at TT on lane 0's leaf nets, from the wires' resistance).
+Run 13 ([runs/13_clock_slew_eco.rst](runs/13_clock_slew_eco.rst)) tried the ECO's repair on
+run 12's routed database in six trials and then ran `make signoff` at `9e5899a` on the result.
+A third clean build (of `172554a`) was equal to run 12 at every stage up to routing and to run
+13 after the ECO's first round. `make checks` and `make clock-report` passed on run 13.
 
-| Item | Release 1.0 (run 10) | Run 12 | Target |
-|---|---|---|---|
-| `clk` register spread at SS, after the tree / at the end (`make clock-report`) | 209.1 / 210.9 ps | 138.5 / 95.3 ps | at most 100 (aim 80): missed after the tree |
-| Gated-group means at SS, highest less lowest, at the end | 127 ps | 88.1 ps | at most 60: missed |
-| Setup at SS, func (signoff) | +5.3 ps | +12.6 ps | at least +20: missed |
-| Port skew at SS, `clk` (signoff) | 55.39 ps | 34.28 ps | at most 45: met |
-| Hold at FF, both modes (signoff) | +6.5 ps | +6.2 ps | at least +5: met |
-| Hold buffers and HB cells, share of standard cells | 2.9% | 2.2% (2,000 of 92,715) | at most 1.0%: missed |
-| Idle against sustained (`make checks`) | 11.0% | 10.5% (2.565 of 24.340 mW) | at most 12.0%: met |
-| Clock group at the workload (`make checks`) | 4.044 mW | 3.642 mW | at most 4.12 mW: met |
-| The rest (`signoff`, outline, SLVT, IR, DRC, LVS, track table, throughput) | SIGNOFF PASS | SIGNOFF FAIL on clock slew (73.1 ps at TT); outline equal, SLVT 1.97%, IR 1.22%, DRC 0 beyond stock, LVS pass, power 69.99 mW, throughput 351 | SIGNOFF PASS: missed |
+| Item | Release 1.0 (run 10) | Run 12 | Run 13 | Target |
+|---|---|---|---|---|
+| `clk` register spread at SS, after the tree / at the end (`make clock-report`) | 209.1 / 210.9 ps | 138.5 / 95.3 ps | 138.5 / 94.5 ps | at most 100 (aim 80): missed after the tree |
+| Gated-group means at SS, highest less lowest, at the end | 127 ps | 88.1 ps | 87.9 ps | at most 60: missed |
+| Setup at SS, func (signoff) | +5.3 ps | +12.6 ps | +26.0 ps | at least +20: met |
+| Port skew at SS, `clk` (signoff) | 55.39 ps | 34.28 ps | 37.80 ps | at most 45: met |
+| Hold at FF, both modes (signoff) | +6.5 ps | +6.2 ps | +7.5 ps | at least +5: met |
+| Hold buffers and HB cells, share of standard cells | 2.9% | 2.2% (2,000 of 92,715) | 2.2% (2,049 of 92,775) | at most 1.0%: missed |
+| Idle against sustained (`make checks`) | 11.0% | 10.5% | 10.6% (2.573 of 24.360 mW) | at most 12.0%: met |
+| Clock group at the workload (`make checks`) | 4.044 mW | 3.642 mW | 3.660 mW | at most 4.12 mW: met |
+| Clock slew at TT (signoff, limit 60 ps) | 51.8 ps | 73.1 ps | 43.5 ps | passes |
+| The rest (`signoff`, outline, SLVT, IR, DRC, LVS, track table, throughput) | SIGNOFF PASS | SIGNOFF FAIL on clock slew | every measured item passes; outline equal, SLVT 1.98%, IR 1.23%, DRC 0 beyond stock, LVS pass, power 70.01 mW, throughput 351 | SIGNOFF PASS from one clean build: not yet made |
 
-What limits each miss, as read in run 12: the balancing at the tree stage did not settle (lane
-1's operand words stayed about 50 ps late, with no faster net near them), and the clock
-report's platform wire estimate at the tree stage differs from the flow's M5 estimate; setup
-is limited by a plane-store path (`tag_state` into `tag_avail`); of the 2,000 hold cells, 744
-come from the tree stage's repair and 1,256 after it, nearly all from the route stage's repair
-at 12 ps of margin; clock slew fails on two operand words of lane 0 that share one place and two leaves that
-the outlier step had grown. The next build needs a clock-slew repair in the ECO stage and a cap
-on the outlier step's additions before release 1.1 can be made from one `make signoff`.
+What limits each miss, as read in runs 12 and 13: the balancing at the tree stage did not
+settle (lane 1's operand words stayed about 50 ps late, with no faster net near them), and the
+clock report's platform wire estimate at the tree stage differs from the flow's M5 estimate; of
+the 2,049 hold cells, 744 come from the tree stage's repair and 1,305 after it, most from the
+route stage's repair at 12 ps of margin on global-route parasitics, which read hold at FF about
+13 ps better than the extraction after detailed routing (run 12: +11.2 ps after the repair,
+-2.1 ps after detailed routing). The ECO stage changes none of these. The release still needs
+one clean `make signoff SIGNOFF_FLAGS=--record` of the final commit, then the release commit
+(release/1.1, its `[[rebuilt]]` entries and the record) and `signoff run --release` on it.
 
 ## Open
 
-[signoff/pending](signoff/pending) holds run 12's clock slew miss (73.1 ps at TT) and release 1.1's four missed targets, each with its figure. Known weaknesses:
+[signoff/pending](signoff/pending) holds release 1.1's three missed targets and the clean build
+that it still needs, each with its figure. Known weaknesses:
 
-- Setup at SS is +5.3 ps, on `ip_tri_ready` into the plane store's tag counts: the 455 ps
-  input budget counts from a reference register clocked at 453 ps, six gates take 512 ps, and
-  the count registers are clocked at 363 ps, 90 ps before the reference, even with the two
-  BUFx2 that the port-branch step put in front of their gate.
-- Port skew at SS is 55.39 ps against 55.55 (`u_csr_ahb.snapshot_degenerate[31]_reg`), so a
-  change to the tree or its ECO can push it over.
-- The register clock arrivals spread over 209 ps at the tree stage (202 ps in run 9), with the
-  lanes' operand words last, behind up to five delay buffers that the tree builder put in front
-  of their gates. Hold repair pays for it with 1,866 hold buffers (2.0% of the standard cells).
-  Release 1.1's tree (run 12) takes the spread to 95.3 ps at the end but fails clock slew.
-- Release 1.1 is not made: run 12 failed sign-off on clock slew, and four of its targets are
-  missed (Release 1.1 above).
+- Release 1.0, the signed-off design, has +5.3 ps of setup at SS (`ip_tri_ready` into the
+  plane store's tag counts), port skew 0.16 ps inside its limit and a register spread of 209 ps
+  at the tree stage, paid for with 1,866 hold buffers. Release 1.1's candidate (run 13) takes
+  these to +26.0 ps, 37.80 ps against 55.55 and 138.5 ps, but is not released.
+- Release 1.1 is not made: one clean `make signoff` of the final commit and the release run are
+  still to be made, and three of its targets are missed (Release 1.1 above).
+- Run 13 is the ECO of `9e5899a` on run 12's routed database, not a clean build. A clean build
+  of `172554a` equalled run 12 up to routing and run 13 after the ECO's first round, but its
+  second round stopped on a fault that `9e5899a` fixes, so no clean build has reached the end
+  with the repair.
+- The ECO's first round routes every signal net again when it splits clock nets (1,645 s in
+  run 13), because an incremental route left 57 and 178 router markers in two trials; the
+  incremental route's failure around the split buffers was not traced further.
 - The flow's byte-for-byte repeatability of the GDS, SPEF and mode SDCs (commit `de9cdad`) was
   checked on parts of the flow only; two full builds at that commit were not compared.
 - `optimize_mirroring` flipped a different few cells from one input in different sessions, at
@@ -227,7 +239,10 @@ on the outlier step's additions before release 1.1 can be made from one `make si
   hold on the block's outputs from its netlist and SPEF (doc/integration.rst, Outline and views).
 - The `rtl` check proves 20,747 of 20,840 registers' next states and leaves 93 compare points
   (the FMAs' `stage3_magnitude` bits behind the merged `stage2_product_sum` bits listed under
-  `[[retimed]]`) to 20,000 random cycles, which found no difference.
+  `[[retimed]]`) to 20,000 random cycles, which found no difference (run 10). In run 13 it proved
+  20,670 of 20,838 registers and left 168 of 63,401 compare points to 64 random runs of 20,000
+  cycles, which found no difference; the points that it names are `stage3_magnitude` bits, and
+  it notes bits behind `[[retimed]]` that never changed in those cycles.
 - The top-level bench starts every flop at zero, so a gate that would miss the power-up reset
   cannot show there. The four-state check, the random-start runs and the netlist runs from
   random starts in `signoff` cover that case.
