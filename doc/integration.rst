@@ -406,10 +406,12 @@ Item                     Figure                                          Reason 
 =======================  ==============================================  ===============================================
 Size                     88,253 cells synthesized at LANES = 3           Against the specification's estimate of 52,000
                          (run 10)                                        cells, at the smallest lane count.
-Register clock spread    209 ps at SS at the tree stage (run 10)         The lanes' operand words sit two gated levels
-                                                                         deep and come last. Hold repair pays for the
-                                                                         spread with 1,866 hold buffers (2.0% of the
-                                                                         standard cells).
+Register clock spread    209 ps at SS at the tree stage (run 10)         The tree builder's delay buffers in front of
+                                                                         small groups' gates and its two-level subtrees
+                                                                         below them; hold repair pays for the spread
+                                                                         with 1,866 hold buffers (2.0% of the standard
+                                                                         cells). Release 1.1's tree, not yet released,
+                                                                         ends at 94.5 ps (run 13).
 Setup margin             +5.3 ps at SS (Timing budgets)                  ``ip_tri_ready`` into the plane store's tag
                                                                          counts: six gates after the 455 ps input
                                                                          budget, into registers clocked 90 ps before
@@ -427,6 +429,6 @@ Bench from zeros         every flop at zero                              A gate 
                                                                          four-state check, the random-start runs and
                                                                          the netlist runs from random starts in
                                                                          ``signoff`` cover that case.
-CI time                  21 min 52 s (a rehearsal on a clean clone)      Against the aim of 20, most of it in global
-                                                                         placement and the mutant runs.
+CI time                  19 min 19 s to 27 min 12 s (rehearsals on a     Against the aim of 20, most of it in global
+                         clean clone)                                    placement and the mutant runs.
 =======================  ==============================================  ===============================================

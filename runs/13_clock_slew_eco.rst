@@ -155,7 +155,10 @@ matches. The worst clock pin at TT is ``gen_lane[1].u_setup_lane.operand_b_q[3]_
 43.5 ps. ``make checks`` passed: four-state, SLVT 1.98%, idle 10.6% (2.573 of 24.360 mW,
 clock group 3.660 mW at the workload), track table, scan shift on all eight chains, and
 492 of 492 spare cells. ``make clock-report`` read 138.5 ps of register spread after the tree
-and 94.5 ps at the end, group means from 416.3 to 504.2 ps, and 2,049 hold cells.
+and 94.5 ps at the end, group means from 416.3 to 504.2 ps, and 2,049 hold cells. ``make
+check-views`` passed on the same database: 755 pins equal, 751 ports within 5 ps of flat
+timing (worst 2.51, 2.07 and 1.86 ps at SS, TT and FF), and the abstract and models load at a
+top level at all three corners.
 
 Still missed against release 1.1's targets: the spread after the tree (138.5 ps), the group
 means (87.9 ps) and the hold cells (2.2%). None of them is touched by this run, which changes

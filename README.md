@@ -102,9 +102,9 @@ placement, the placed-design checks (unconstrained endpoints, constraints that m
 macros, supplies), `signoff run --early` on the placed database and the floorplan and scan
 check, also on two damaged copies that it must reject. CI places without the timing-driven
 passes (`PLACE_TIMING_DRIVEN=0`), which take 17 of the placement's 22 minutes and change
-nothing that its checks read. Even so CI takes over 20 minutes against the aim of 20 (a rehearsal on a clean clone with an
-empty HOME took 21 min 52 s at commit `225bffa` on an idle machine, and passed in 27 min 12 s at
-`de9cdad` while the machine was finishing run 12's sign-off).
+nothing that its checks read. Even so CI takes about 20 minutes, the aim (rehearsals on a clean clone with an empty HOME:
+21 min 52 s at commit `225bffa` on an idle machine, 27 min 12 s at `de9cdad` while the machine
+was finishing run 12's sign-off, and 19 min 19 s at `b32a7aa` beside one eight-thread build).
 
 `LANES` (3 to 5) overrides the lane count and `THREADS` the thread count of every tool, for
 example `make synth LANES=4 THREADS=4`.
@@ -230,9 +230,10 @@ that it still needs, each with its figure. Known weaknesses:
   placement stage, at one. The cause inside the tool was not traced; the flow leaves the step
   out. `write_sdc`'s order of the per-cell derates varied between sessions too, which
   `tests/repro/write_sdc_order.sh` did not reproduce in eight runs; the flow sorts those lines.
-- CI takes over 20 minutes against the aim of 20 (rehearsals on a clean clone with an empty
-  HOME: 21 min 52 s at commit `225bffa` on an idle machine, 27 min 12 s at `de9cdad` on a busy
-  one), most of it in global placement and the mutant runs.
+- CI takes about the 20 minutes that it aims at, and more on a busy machine (rehearsals on a
+  clean clone with an empty HOME: 21 min 52 s at `225bffa` on an idle machine, 27 min 12 s at
+  `de9cdad` on a busy one, 19 min 19 s at `b32a7aa` beside one build), most of it in global
+  placement and the mutant runs.
 - The clock-gate checker reaches inside the design, which sign-off's bench may not, so it is in
   the project's own bench builds only and cannot catch a clock-gate mutant in sign-off's runs.
 - The timing models' clock-to-output arcs come from the late paths only, so a top level must time
