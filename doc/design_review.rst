@@ -353,7 +353,7 @@ specification, the run 10 record and the flow (rows E) gave these findings.
        in a few cells' orientation. ``optimize_mirroring`` gave different results from one
        input (``tests/repro/mirroring_threads.sh`` at eight threads, and at one within a full
        stage), so the flow leaves it out.
-     - Run 12: two clean builds of ``01576ba`` gave equal databases at every stage and six of ten views equal to the byte; the GDS and SPEF differed in date stamps and the SDCs in derate-line order, removed by ``de9cdad`` (checked on parts of the flow only); run 13: a third clean build (``172554a``) equal to run 12 up to routing and to run 13 after the ECO's first round
+     - Run 12: two clean builds of ``01576ba`` gave equal databases at every stage and six of ten views equal to the byte; the GDS and SPEF differed in date stamps and the SDCs in derate-line order, removed by ``de9cdad`` (checked on parts of the flow only); run 13: a third clean build (``172554a``) equal to run 12 up to routing, and a fourth (``9e5899a``) equal to run 13 after both ECO rounds
    * - E1
      - The plan blamed two gated levels that the RTL does not have.
      - high

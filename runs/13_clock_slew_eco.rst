@@ -6,8 +6,8 @@ register clock pins in lane 0. This run finds the cause, adds a repair to the EC
 tries it on run 12's routed database until the whole ``signoff`` run passes on the result. It
 is not a clean build: the database is run 12's up to routing, with the ECO rounds of commit
 ``9e5899a`` run on it, and ``make signoff`` (finish, views, ``signoff``, checks, clock report)
-at that commit on the result. A third clean build (commit ``172554a``) showed that this is what
-a clean build gives, up to the ECO's first round.
+at that commit on the result. Two more clean builds showed that this is what a clean build of
+``9e5899a`` gives up to the ECO's last round (Repeatability).
 
 Cause
 -----
@@ -103,8 +103,10 @@ A third clean checkout, of commit ``172554a`` (the first form of the repair), wa
 eight threads. Its synthesis netlist and its floorplan, scan, placement, tree and route
 databases were equal by checksum to run 12's, and its ECO first round gave a database equal
 by checksum to trial 4's. Its second round stopped on the name fault of trial 5, which
-``9e5899a`` fixes. A fourth clean checkout, of ``9e5899a``, was started to compare its whole
-ECO and its views with this run's; see the README for how far it got.
+``9e5899a`` fixes. A fourth clean checkout, of ``9e5899a`` itself, built at eight threads
+by ``make views``, gave ECO databases equal by checksum to this run's in both rounds, so this
+run's final database is what a clean build of ``9e5899a`` makes. Its finish stage and views
+were still running at the end of the session and were not compared.
 
 Sign-off
 --------
@@ -159,6 +161,29 @@ and 94.5 ps at the end, group means from 416.3 to 504.2 ps, and 2,049 hold cells
 check-views`` passed on the same database: 755 pins equal, 751 ports within 5 ps of flat
 timing (worst 2.51, 2.07 and 1.86 ps at SS, TT and FF), and the abstract and models load at a
 top level at all three corners.
+
+Hold cells: a trial at the route stage
+--------------------------------------
+
+Of run 12's 2,000 hold cells, 1,240 come from the route stage's repair at 12 ps of margin on
+global-route parasitics. The route stage was run again from run 12's tree database at eight
+threads with 4 ps of margin, all else equal:
+
+==========================================  ======================  ======================
+Route stage                                 12 ps (run 12)          4 ps (trial)
+==========================================  ======================  ======================
+Hold buffers inserted                       1,240                   341
+After the repair, setup SS / hold FF        -2.2 / +11.2 ps         -0.3 / +4.1 ps
+After detailed routing, setup SS            +12.6 ps                +14.2 ps
+After detailed routing, hold SS             +10.6 ps                -6.2 ps (total -6.2)
+After detailed routing, hold FF             -2.1 ps (total -2.1)    -9.9 ps (total -42.8)
+==========================================  ======================  ======================
+
+The route report lists its five worst hold endpoints at FF after detailed routing (-9.9 to
+-3.4 ps, 30.7 ps of the -42.8 ps total, so a few more miss), and the ECO would repair them on
+the extraction. Whether the whole flow then stays within the 1.0% target, and what its ECO adds,
+is not known from this run: the trial's ECO round was started but not read before the run's
+end, and the change is not in the flow.
 
 Still missed against release 1.1's targets: the spread after the tree (138.5 ps), the group
 means (87.9 ps) and the hold cells (2.2%). None of them is touched by this run, which changes

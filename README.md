@@ -180,7 +180,7 @@ failed sign-off on clock slew (73.1 ps at TT on lane 0's leaf nets, from the wir
 Run 13 ([runs/13_clock_slew_eco.rst](runs/13_clock_slew_eco.rst)) tried the ECO's repair on
 run 12's routed database in six trials and then ran `make signoff` at `9e5899a` on the result.
 A third clean build (of `172554a`) was equal to run 12 at every stage up to routing and to run
-13 after the ECO's first round. `make checks` and `make clock-report` passed on run 13.
+13 after the ECO's first round, and a fourth (of `9e5899a`) to run 13 after both ECO rounds. `make checks` and `make clock-report` passed on run 13.
 
 | Item | Release 1.0 (run 10) | Run 12 | Run 13 | Target |
 |---|---|---|---|---|
@@ -217,9 +217,11 @@ that it still needs, each with its figure. Known weaknesses:
 - Release 1.1 is not made: one clean `make signoff` of the final commit and the release run are
   still to be made, and three of its targets are missed (Release 1.1 above).
 - Run 13 is the ECO of `9e5899a` on run 12's routed database, not a clean build. A clean build
-  of `172554a` equalled run 12 up to routing and run 13 after the ECO's first round, but its
-  second round stopped on a fault that `9e5899a` fixes, so no clean build has reached the end
-  with the repair.
+  of `9e5899a` gave the same ECO databases in both rounds, but its finish stage and views were
+  not compared and no clean build has run `signoff` with the repair.
+- Hold cells: a route-stage trial at 4 ps of hold margin in place of 12 inserted 341 hold
+  buffers in place of 1,240 and left -9.9 ps at FF after detailed routing (run 13 record); its
+  ECO was not read, and the change is not in the flow.
 - The ECO's first round routes every signal net again when it splits clock nets (1,645 s in
   run 13), because an incremental route left 57 and 178 router markers in two trials; the
   incremental route's failure around the split buffers was not traced further.
