@@ -136,3 +136,28 @@ reason = "the CONTROL transfer copy is held while its request is up and is captu
 scheme = "qualified"
 from = ["u_csr_ahb.snapshot_*_reg"]
 reason = "the counter and status snapshot is held until the next request and is captured through the shadow clock gate on the synchronized acknowledge"
+
+# Release 1.1: the committed abstract, timing models and mode SDCs against the views just built
+[[rebuilt]]
+committed = "release/1.1/plane_setup.lef"
+built = "build/views/plane_setup.lef"
+
+[[rebuilt]]
+committed = "release/1.1/plane_setup_slow.lib"
+built = "build/views/plane_setup_slow.lib"
+
+[[rebuilt]]
+committed = "release/1.1/plane_setup_typical.lib"
+built = "build/views/plane_setup_typical.lib"
+
+[[rebuilt]]
+committed = "release/1.1/plane_setup_fast.lib"
+built = "build/views/plane_setup_fast.lib"
+
+[[rebuilt]]
+committed = "release/1.1/plane_setup_func.sdc"
+built = "build/views/plane_setup_func.sdc"
+
+[[rebuilt]]
+committed = "release/1.1/plane_setup_shift.sdc"
+built = "build/views/plane_setup_shift.sdc"
