@@ -306,7 +306,7 @@ specification, the run 10 record and the flow (rows E) gave these findings.
        small groups' gates and its two-level subtrees. Small groups are driven on one level,
        dummy loads are off, and the groups are balanced to the mean at the tree stage. The
        plan's and run 10's text on two gated levels is corrected.
-     - Run 11 (trials A to E with their report lines); run 12: ``make clock-report`` at the end 95.3 ps of register spread and 88.1 ps of group means (run 10: 210.9 and 127); run 13: 94.5 and 87.9 ps; group means still over the 60 ps target
+     - Run 11 (trials A to E with their report lines); run 12: ``make clock-report`` at the end 95.3 ps of register spread and 88.1 ps of group means (run 10: 210.9 and 127); run 13: 94.5 and 87.9 ps; run 14 (release 1.1): 138.5 ps after the tree, 94.5 ps at the end, group means 87.9 ps, which stays over the 60 ps target (README, Release 1.1)
    * - D2
      - The flow's port registers were the ``vtx_*`` and ``ip*`` ones against the late mean of
        the flops, not sign-off's set and mean.
@@ -315,20 +315,20 @@ specification, the run 10 record and the flow (rows E) gave these findings.
        sign-off's midway latency and mean (``flow/clock_branches.tcl``).
      - On run 10's routed database the flow read -55.0 ps at
        ``u_csr_ahb.snapshot_degenerate[31]_reg`` against a mean of 423.3 ps (sign-off: -55.39,
-       423.7); run 12: the ECO read -34.3 ps at ``u_plane_crossbar.g_port[0].output_data[1]_reg`` against 427.7 ps, and sign-off 34.28 ps at the same register against 427.7 ps; run 13: the ECO read -37.8 ps at ``u_plane_store.tag_state[17][0]_reg`` against 427.0 ps, and sign-off 37.80 ps at the same register against 427.0 ps
+       423.7); run 12: the ECO read -34.3 ps at ``u_plane_crossbar.g_port[0].output_data[1]_reg`` against 427.7 ps, and sign-off 34.28 ps at the same register against 427.7 ps; run 13: the ECO read -37.8 ps at ``u_plane_store.tag_state[17][0]_reg`` against 427.0 ps, and sign-off 37.80 ps at the same register against 427.0 ps; run 14 (release 1.1): the same figures from a clean build of ``8e5bf5e``, the ECO -37.8 ps and sign-off 37.80 ps at ``u_plane_store.tag_state[17][0]_reg`` against 427.0 ps
    * - D3
      - 881 HB cells were said to stand in the design before the tree's hold repair.
      - medium
      - None does: run 10's tree database has no HB cell, and its hold repair placed all 1,414
        while its summary line said 533. The figure came from that line. The tree stage now
        counts HB cells before and after its repair and repairs hold to zero only.
-     - Run 11 trial E (0 before, 458 after); run 12: 0 before, 744 after; 2,000 hold cells at the end (2.2%); run 13: 2,049 (2.2%), still over the 1.0% target
+     - Run 11 trial E (0 before, 458 after); run 12: 0 before, 744 after; 2,000 hold cells at the end (2.2%); run 13: 2,049 (2.2%); run 14 (release 1.1): 744 after the tree, 2,049 at the end (2.2%), still over the 1.0% target
    * - D4
      - There were no spare cells for a metal-only change.
      - medium
      - 82 groups of NAND2, NOR2, INV, BUF and AO22 on a grid, 492 cells, inputs tied,
        ``dont_touch`` on the gates (``flow/spare_cells.tcl``).
-     - ``make spare-cells`` on the final databases of runs 12 and 13 (492 of 492 present, tied and ``dont_touch``); ``spare-cells-damaged``
+     - ``make spare-cells`` on the final databases of runs 12, 13 and 14 (492 of 492 present, tied and ``dont_touch``); the places are in ``release/1.1/spare_cells.txt``; ``spare-cells-damaged``
        fails on a copy with one spare removed
    * - D5
      - The notes named a tag that the repository does not keep, and release 1.0 was built from
@@ -337,7 +337,7 @@ specification, the run 10 record and the flow (rows E) gave these findings.
      - Each release is named by its commit. Release 1.1 is built by one ``make signoff`` from a
        clean checkout at one commit, and the manifest says whether a second build gave the
        same checksums (``scripts/release_manifest.py`` with ``SECOND_VIEWS``).
-     - Run 12 built ``01576ba`` by one ``make signoff`` from a clean checkout; it failed sign-off on clock slew, so no release folder or release run was made. Run 13 repaired the slew on run 12's routed database; a clean build of the final commit is still to be made
+     - Run 14: one ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` of ``8e5bf5e`` from a clean checkout (SIGNOFF PASS); the next commit ``f0e4b53`` adds ``release/1.1``, its ``[[rebuilt]]`` entries and the record, and ``signoff run --release`` on it ended in SIGNOFF PASS; the manifest says that a second clean build of ``8e5bf5e`` gave the same SHA-256 for 10 of 10 files
    * - D6
      - The review table said the plan was reviewed by reviewers with no part in it.
      - low
@@ -353,7 +353,7 @@ specification, the run 10 record and the flow (rows E) gave these findings.
        in a few cells' orientation. ``optimize_mirroring`` gave different results from one
        input (``tests/repro/mirroring_threads.sh`` at eight threads, and at one within a full
        stage), so the flow leaves it out.
-     - Run 12: two clean builds of ``01576ba`` gave equal databases at every stage and six of ten views equal to the byte; the GDS and SPEF differed in date stamps and the SDCs in derate-line order, removed by ``de9cdad`` (checked on parts of the flow only); run 13: a third clean build (``172554a``) equal to run 12 up to routing, and a fourth (``9e5899a``) equal to run 13 after both ECO rounds
+     - Run 12: two clean builds of ``01576ba`` gave equal databases at every stage and six of ten views equal to the byte; the GDS and SPEF differed in date stamps and the SDCs in derate-line order, removed by ``de9cdad`` (checked on parts of the flow only); run 13: a third clean build (``172554a``) equal to run 12 up to routing, and a fourth (``9e5899a``) equal to run 13 after both ECO rounds; run 14: two clean builds of ``8e5bf5e``, equal at every stage, in the final SPEF and GDS and in all ten views, and equal to run 13 (six clean builds since ``optimize_mirroring`` was left out, none differing in a stage it shares with another)
    * - E1
      - The plan blamed two gated levels that the RTL does not have.
      - high
@@ -363,20 +363,20 @@ specification, the run 10 record and the flow (rows E) gave these findings.
      - The idle and clock-power caps left no room for the cells that the plan adds.
      - high
      - Caps of 12.0% idle and 4.12 mW for the clock group, with delay and spare cells counted.
-     - Run 12: idle 10.5%, clock group 3.642 mW; run 13: idle 10.6%, clock group 3.660 mW; both with the 114 BUFx2 delay cells and the spares in
+     - Run 12: idle 10.5%, clock group 3.642 mW; run 13: idle 10.6%, clock group 3.660 mW; run 14 (release 1.1): idle 10.6%, clock group 3.660 mW; all with the 114 BUFx2 delay cells and the spares in
    * - E3
      - Spare cells as first written would not survive the tree stage or the checks.
      - high
      - They go in after the chain order and the removal of unloaded buffers, with
        ``dont_touch`` on the logic gates only, and no spare flop.
      - Run 12: ``make spare-cells`` after routing (492 of 492), scan shift on all chains,
-       ``signoff`` with no item failing on a spare (it failed on clock slew only); run 13: the same checks, 492 of 492
+       ``signoff`` with no item failing on a spare (it failed on clock slew only); run 13: the same checks, 492 of 492; run 14: the same, with SIGNOFF PASS
    * - E4
      - Release 1.0's ``[[rebuilt]]`` entries would fail the 1.1 build.
      - high
      - The build commit drops them; the next commit adds ``release/1.1``, its entries and the
        record.
-     - Release run not made yet (run 12 failed sign-off, run 13 is no clean build); ``signoff/plane_setup.toml`` has no ``[[rebuilt]]`` entry since ``f860d5b``
+     - Run 14: the build commit ``8e5bf5e`` has no ``[[rebuilt]]`` entry (dropped in ``f860d5b``); the release commit ``f0e4b53`` adds six for ``release/1.1``, and the release run at it ended in SIGNOFF PASS with ``rebuilt`` 6 of 6 and ``record`` 23 of 23
    * - E5
      - The flow's port registers were not the set that sign-off holds to the skew limit.
      - high

@@ -7,12 +7,13 @@ clock ``hclk``. The GPU carries eight of them, one per graphics processing clust
 every copy is the same block. Its function, ports and registers are given in the
 specification and the interface document.
 
-The figures below are those of run 10, the signed-off design of release 1.0, unless a row
-names another run. Run 10 built the flow from an empty build folder (commit ``4fdeb57`` up
-to the ECO's first round, ``ec2bc39`` from its second round on) and had a whole ``signoff`` run
-on it that ended in SIGNOFF PASS (run record "Run 10: port branches
-balanced on the tree, signal-slew ECO, whole signoff run"), and the pin and strap places were
-read from its abstract. The macros have a typical timing view
+The figures below are those of run 14, the build of release 1.1, unless a row names another
+run. Run 14 built commit ``8e5bf5e`` from a clean checkout and an empty build folder by one
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, whose whole ``signoff`` run ended in SIGNOFF
+PASS, and ``signoff run --release`` at commit ``f0e4b53`` on the same build ended in SIGNOFF PASS
+(run record "Run 14: release 1.1 from one clean build"). The pin and strap places were read
+from its abstract, which is equal to the byte to release 1.0's (run 10), so the outline, pins
+and power grid below hold for both releases. The macros have a typical timing view
 only, no power view, and no layout beyond their LEF pins. Timing through them, their
 power, the IR drop and the DRC and LVS results over them rest on those models, and such
 figures are marked *estimate*.
@@ -21,19 +22,25 @@ Outline and views
 -----------------
 
 ====================  ==============================================================
-Item (run 10)         Value
+Item (run 14)         Value
 ====================  ==============================================================
 Die                   140.40 x 276.48 um (38,818 um2), origin at the south-west corner
 Core                  136.08 x 272.16 um (37,036 um2), 2.16 um inside every die edge
 Metal                 M1 to M7, nothing drawn above M7
 Signal pins           M4 on the west and east edges, M5 on the south edge, none north
 Supply pins           VDD and VSS, M7 straps over the full die height
-Cells                 95,123 standard cells (15,428 um2) and ten macros (4,936 um2)
+Cells                 92,775 standard cells (15,059 um2), 492 of them spare, and ten macros
+                      (4,936 um2)
 ====================  ==============================================================
 
 ``make views`` writes the hand-off views from the final database: the GDS, an abstract
 LEF, Liberty timing models at the slow, typical and fast corners, the netlist with and
-without physical-only cells, the SPEF, and the SDC of each mode. The abstract blocks M1 to
+without physical-only cells, the SPEF, and the SDC of each mode. Release 1.1's folder holds
+the abstract, the three timing models, the two mode SDCs and the spare cells' places, with a
+manifest that gives every view's size and SHA-256, the commit that made them, and whether a
+second build of that commit gave the same checksums (for release 1.1 it did, 10 of 10 files). The GDS, both netlists and
+the SPEF are given by checksum only and made again by ``make views`` in a clean checkout of
+that commit. The abstract blocks M1 to
 M7 over the whole outline, so chip wires can cross the block only above M7.
 
 The Liberty models carry the block's own derates (5% OCV, 10% on the SRAMs), because
@@ -191,16 +198,25 @@ carries data held stable under a handshake, so it has a maximum delay (Timing bu
 instead of a hold check. Both clock trees are inside the block, and their arrivals at the
 registers are given below.
 
-=============================================  ===========================================
-Clock tree (run 10, ``signoff``)               Value
-=============================================  ===========================================
-``clk`` mean arrival at its flops              423.7 ps at SS, 310.8 at TT, 248.5 at FF
-``hclk`` mean arrival at its flops             165.9 ps at SS, 121.1 at TT, 96.4 at FF
-``clk`` port skew, limit 55.55 ps              55.4 ps at SS, 41.3 at TT, 33.2 at FF
-``hclk`` port skew, limit 125 ps               5.1 ps at SS, 4.4 at TT, 4.2 at FF
-Clock slew at TT, limit 60 ps                  51.8 ps
-Register arrivals at the tree stage, SS        351.6 to 560.7 ps (``make clock-report``)
-=============================================  ===========================================
+============================================  ========================  ========================
+Clock tree (``signoff`` unless named)         Release 1.1 (run 14)      Release 1.0 (run 10)
+============================================  ========================  ========================
+``clk`` mean arrival at its flops, SS/TT/FF   427.0 / 312.4 / 249.5 ps  423.7 / 310.8 / 248.5 ps
+``hclk`` mean arrival at its flops            163.2 / 118.9 / 94.5 ps   165.9 / 121.1 / 96.4 ps
+``clk`` port skew, limit 55.55 ps             37.8 / 27.6 / 28.2 ps     55.4 / 41.3 / 33.2 ps
+``hclk`` port skew, limit 125 ps              5.0 / 4.1 / 3.6 ps        5.1 / 4.4 / 4.2 ps
+Clock slew at TT, limit 60 ps                 43.5 ps                   51.8 ps
+``clk`` register arrivals at SS, final        413.3 to 507.8 ps         304.8 to 515.6 ps
+(``make clock-report``)                       (94.5 ps)                 (210.9 ps)
+``clk`` register arrivals at SS, tree stage   430.7 to 569.2 ps         351.6 to 560.7 ps
+(``make clock-report``)                       (138.5 ps)                (209.1 ps)
+Gated-group means at SS, final                416.3 to 504.2 ps         127 ps apart
+(``make clock-report``)                       (87.9 ps)
+============================================  ========================  ========================
+
+The tree of release 1.1 drives every gated group from ``clk`` or ``hclk`` on one level, with
+BUFx12 leaves and no dummy loads, and balances the groups to the mean (specification,
+Clock structure). The ECO stage split nine leaf nets for slew after routing.
 
 Port skew is the largest distance of a port register's clock arrival from the mean.
 
@@ -244,9 +260,37 @@ Chain  Clock     Flops  In               Out               ``scan_out`` polarity
 7      ``hclk``  227    ``scan_in[7]``   ``scan_out[7]``   inverted
 =====  ========  =====  ===============  ================  =======================
 
-The chains are those of run 10, as the tree stage ordered them again by leaf net, and the
+The chains are those of run 14, as the tree stage ordered them again by leaf net, and the
 project's scan shift check passed on all eight through its final netlist. SDFHx1 has only an inverted output, so every stage inverts and
 a chain of odd length returns its bits inverted.
+
+Spare cells
+-----------
+
+For a later metal-only change the block carries 82 groups of spare gates, 492 cells in all,
+on a grid of 16 rows by 6 columns over the lanes, the gaps between the bank macros, the bank
+strip and the crossbar channel (specification, Spare cells). Each group is one NAND2x1,
+NOR2x1, INVx1, BUFx2 and AO22x1 in RVT with every input on the group's own TIELOx1 and the
+outputs open; with the group's inverter on its select, the AO22 serves as a two-input mux,
+which the kit does not have. The logic gates carry ``dont_touch``. No spare flop is placed.
+A group is named ``spare_g<n>_<kind>_0``, for example ``spare_g17_nand2_0``.
+
+``release/1.1/spare_cells.txt`` lists every spare instance with its master, the x and y of
+its origin in um from the die's south-west corner, and its orientation, as read from run 14's
+final database. ``make spare-cells`` found all 492 there after routing, with their inputs tied
+and ``dont_touch`` set (run 14).
+
+===========  ======  ========================================================
+Master       Count   Use
+===========  ======  ========================================================
+NAND2x1      82      two-input NAND
+NOR2x1       82      two-input NOR
+INVx1        82      inverter, or the select's complement for the AO22
+BUFx2        82      buffer
+AO22x1       82      AND-OR, a two-input mux with the group's inverter
+TIELOx1      82      the group's tie-off; an input freed for a change is cut
+                     from it
+===========  ======  ========================================================
 
 Timing budgets
 --------------
@@ -282,26 +326,28 @@ Corners                             SS, TT and FF, with one set of RC rules for 
 ==================================  ===============================================================
 
 The block meets every budget at every corner in both modes. The figures are those of run
-10's whole ``signoff`` run.
+14's whole ``signoff`` run.
 
 =====  ======  ==========  =========  ============  ===========  ========
 Mode   Corner  Setup       Hold       Output setup  Output hold  Basis
 =====  ======  ==========  =========  ============  ===========  ========
-func   SS      +5.3 ps     +17.5 ps   +103.1 ps     +81.5 ps     estimate
-func   TT      +194.2 ps   +12.6 ps   +244.1 ps     +52.9 ps     estimate
-func   FF      +294.1 ps   +6.5 ps    +324.9 ps     +36.4 ps     estimate
-shift  SS      +805.8 ps   +17.5 ps   +7,603 ps     +81.5 ps     estimate
-shift  TT      +867.7 ps   +12.6 ps   +7,710 ps     +52.9 ps     estimate
-shift  FF      +901.1 ps   +6.5 ps    +7,775 ps     +36.4 ps     estimate
+func   SS      +26.0 ps    +22.4 ps   +127.0 ps     +66.4 ps     estimate
+func   TT      +212.2 ps   +16.1 ps   +258.4 ps     +46.4 ps     estimate
+func   FF      +310.2 ps   +7.5 ps    +335.2 ps     +32.1 ps     estimate
+shift  SS      +802.6 ps   +22.4 ps   +7,594 ps     +66.4 ps     estimate
+shift  TT      +865.5 ps   +16.1 ps   +7,712 ps     +46.4 ps     estimate
+shift  FF      +900.0 ps   +7.5 ps    +7,780 ps     +32.1 ps     estimate
 =====  ======  ==========  =========  ============  ===========  ========
 
 Every path that touches a macro is timed on the macro's typical view, so these minimums
 are estimates, although none of the worst paths that the run names touches a macro. The
-worst setup path in ``func`` at every corner starts at ``ip_tri_ready``: with the 455 ps input
-budget, six gates decode it into the plane store's tag counts, whose registers are clocked
-90 ps before the register that the budget counts from. The output columns are the worst paths into output ports. In
-``func`` the worst output setup is the reset synchronizer's output into ``ip0_plane_valid``,
-and the worst output hold ``ip1_plane_data[45]`` from its output register.
+worst setup path in ``func`` at SS runs inside lane 1, from its ``fill_half`` register into an
+operand word; at TT and FF it starts at ``ip_tri_ready`` and runs into the plane store's tag
+counts (in release 1.0 that path was the worst at SS too, at +5.3 ps). The worst hold path at
+FF runs inside the crossbar, from ``entry_valid[2]`` to ``request_error[2]``. The output columns
+are the worst paths into output ports. In ``func`` the worst output setup is the reset
+synchronizer's output into ``ip3_plane_valid``, and the worst output hold
+``ip0_plane_data[72]`` from its output register.
 
 Power
 -----
@@ -323,14 +369,14 @@ the ideal supply. The chip grid's own drop down to the M7 straps comes on top of
 figures.
 
 ===================================  =======================================  ==========
-Figure (run 10)                      Value                                    Basis
+Figure (run 14)                      Value                                    Basis
 ===================================  =======================================  ==========
-Total power, workload                70.39 mW                                 estimate
+Total power, workload                70.01 mW                                 estimate
 Macros' share                        44.93 mW, from their Liberty (25.73 mW)  estimate
                                      and the estimates above (19.2 mW)
-IR drop on VDD, limit 3%             1.26% (8.84 mV) at (21.44, 163.89) um,   estimate
+IR drop on VDD, limit 3%             1.23% (8.58 mV) at (21.44, 163.89) um,   estimate
                                      at the staging macros' clock buffer
-IR drop on VSS, limit 3%             1.20% (8.39 mV) at (21.44, 164.16) um    estimate
+IR drop on VSS, limit 3%             1.14% (7.99 mV) at (21.44, 164.16) um    estimate
 ===================================  =======================================  ==========
 
 The idle figure is the standard cells' power in the workload test's idle window (5,437.2
@@ -339,56 +385,58 @@ netlist at the typical corner. The macros are taken off both, so their estimates
 part. The specification allows idle at most 15% of sustained.
 
 =================================  ==========  ===========
-Standard cells (run 10)            One unit    Eight units
+Standard cells (run 14)            One unit    Eight units
 =================================  ==========  ===========
-Sustained workload                 24.754 mW   198.0 mW
-Sustained, clock group             4.044 mW    32.4 mW
-Idle                               2.721 mW    21.8 mW
-Idle, clock group                  2.219 mW    17.8 mW
-Idle against sustained             11.0%
+Sustained workload                 24.360 mW   194.9 mW
+Sustained, clock group             3.660 mW    29.3 mW
+Idle                               2.573 mW    20.6 mW
+Idle, clock group                  2.070 mW    16.6 mW
+Idle against sustained             10.6%
 =================================  ==========  ===========
 
 Physical verification
 ---------------------
 
 The DRC deck ran 258 rules on 84 of the die's 420 windows and found no marker beyond the
-fifteen rule classes that stock blocks break too. The router left no marker. The macros
+sixteen rule classes that stock blocks break too. The router left no marker. The macros
 are black boxes taken as their LEF pins, so the DRC and LVS results stop at the macro
 boundary (estimate). The kit has no antenna rules, so no antenna check was made.
 
 ================  ========
 Stock class       Markers
 ================  ========
-M1.S.2            5,305
-V4.M5.AUX.2       5,152
-LIG.S.4-5         5,131
+M1.S.2            5,342
+LIG.S.4-5         5,178
+V4.M5.AUX.2       5,136
 V6.M7.AUX.2       2,966
-V2.M3.AUX.2       2,403
-V5.M6.AUX.2       1,293
-V1.S.4            1,036
-M4.S.5            161
-M1.S.6            98
-V0.S.1            58
-GATE.S.1          22
-M4.S.3            12
-M4.S.4            4
+V2.M3.AUX.2       2,395
+V5.M6.AUX.2       1,228
+V1.S.4            1,073
+M4.S.5            142
+LIG.LISD.S.7      88
+V0.S.1            80
+M1.S.6            80
+M4.S.3            14
+GATE.S.1          11
 M5.S.5            4
+M4.S.4            2
 GATE.ACTIVE.S.4   1
-All (run 10)      23,646
+All (run 14)      23,740
 ================  ========
 
 In run 7 every V6.M7.AUX.2 marker lay where an M6 strap crosses an M7 strap, at the grid's own
-vias, and every V2.M3.AUX.2 and V4.M5.AUX.2 marker under an M5 strap; the places of run 10's
-markers were not read again. Against run 7, LIG.LISD.S.7 has no marker and GATE.ACTIVE.S.4 one;
-``signoff`` counts both among the classes that stock blocks break.
+vias, and every V2.M3.AUX.2 and V4.M5.AUX.2 marker under an M5 strap; the places of run 14's
+markers were not read again. Against run 10, LIG.LISD.S.7 has 88 markers where it had none;
+``signoff`` counts it among the classes that stock blocks break, and the places of its markers
+were not read.
 
 ASAP7 has no LVS deck, so the check traces the GDS's metal and vias to the cells' pins
 and extracts no device.
 
 ==================================  =====================  ==========
-LVS (run 10)                        Result                 Basis
+LVS (run 14)                        Result                 Basis
 ==================================  =====================  ==========
-Open nets                           0 of 94,840            estimate
+Open nets                           0 of 93,104            estimate
 Shorts                              0                      estimate
 Ports without a label on their pin  0 of 755               estimate
 N-wells without a tap               0                      estimate
@@ -398,27 +446,25 @@ Device-layer shapes over the cells  0                      estimate
 Open items
 ----------
 
-Run 10 is the block as handed off. What is left open is listed below, each with its reason;
-the README's Open section names the same items.
+Run 14, release 1.1, is the block as handed off. What is left open is listed below, each with
+its reason; the README's Open section names the same items.
 
 =======================  ==============================================  ===============================================
 Item                     Figure                                          Reason and state
 =======================  ==============================================  ===============================================
-Size                     88,253 cells synthesized at LANES = 3           Against the specification's estimate of 52,000
-                         (run 10)                                        cells, at the smallest lane count.
-Register clock spread    209 ps at SS at the tree stage (run 10)         The tree builder's delay buffers in front of
-                                                                         small groups' gates and its two-level subtrees
-                                                                         below them; hold repair pays for the spread
-                                                                         with 1,866 hold buffers (2.0% of the standard
-                                                                         cells). Release 1.1's tree, not yet released,
-                                                                         ends at 94.5 ps (run 13).
-Setup margin             +5.3 ps at SS (Timing budgets)                  ``ip_tri_ready`` into the plane store's tag
-                                                                         counts: six gates after the 455 ps input
-                                                                         budget, into registers clocked 90 ps before
-                                                                         the budget's reference register.
-Port skew margin         55.39 ps at SS against 55.55 (run 10)           ``u_csr_ahb.snapshot_degenerate[31]_reg``, the
-                                                                         earliest port register. A change to the tree
-                                                                         or its ECO can push it over.
+Size                     88,243 cells synthesized at LANES = 3           Against the specification's estimate of 52,000
+                         (run 14)                                        cells, at the smallest lane count.
+Register clock spread    138.5 ps at SS at the tree stage (run 14),      Release 1.1's target is 100 ps at both points;
+after the tree           94.5 ps at the end                              it is met at the end and missed after the tree,
+                                                                         where lane 1's operand words stay about 50 ps
+                                                                         late and the tree stage's wire estimate is not
+                                                                         the extraction's.
+Gated-group means        87.9 ps apart at SS at the end (run 14)         Release 1.1's target is 60 ps; the same lane 1
+                                                                         groups are the latest.
+Hold cells               2,049 hold buffers and HB cells, 2.2% of the    Release 1.1's target is 1.0%; 744 come from the
+                         standard cells (run 14)                         tree stage's repair and most of the rest from
+                                                                         the route stage's repair at 12 ps of margin on
+                                                                         global-route parasitics.
 Timing models, hold      minimum clock-to-output (Outline and views)     The models' clock-to-output arcs come from the
                                                                          late paths only, so a top times hold on the
                                                                          block's outputs from its netlist and SPEF.
@@ -429,6 +475,6 @@ Bench from zeros         every flop at zero                              A gate 
                                                                          four-state check, the random-start runs and
                                                                          the netlist runs from random starts in
                                                                          ``signoff`` cover that case.
-CI time                  19 min 19 s to 27 min 12 s (rehearsals on a     Against the aim of 20, most of it in global
+CI time                  18 min 35 s to 27 min 12 s (rehearsals on a     Against the aim of 20, most of it in global
                          clean clone)                                    placement and the mutant runs.
 =======================  ==============================================  ===============================================

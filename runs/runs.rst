@@ -20,6 +20,7 @@ Run  Commit    Stage reached        WNS     TNS        Hold    Overflow  DRC    
 11   008f436   tree stage, 7 trees  -55.3   -5,269     -34.9   not run   n/a    37,036      `11_tree_trials.rst`
 12   01576ba   GDS, signoff FAIL    +12.6   0          +6.2    0         0      37,036      `12_two_clean_builds.rst`
 13   9e5899a   ECO on run 12, GDS   +26.0   0          +7.5    0         0      37,036      `13_clock_slew_eco.rst`
+14   8e5bf5e   release 1.1, PASS    +26.0   0          +7.5    0         0      37,036      `14_release_1_1.rst`
 ===  ========  ===================  ======  =========  ======  ========  =====  ==========  ===================================
 
 Run 1 is timed with fanout buffered and no wires. Runs 2 and 3 use ideal clocks and
@@ -38,3 +39,7 @@ the same +12.6 ps of setup at SS and +6.2 ps of hold at FF; it failed on clock s
 Run 13 is the ECO stage of ``9e5899a`` on run 12's routed database, followed by ``make signoff``
 at that commit; its figures are the whole ``signoff`` run's, which failed only on the pending
 row for clock slew that it no longer needed and on the recorded cell area (2.4% smaller).
+
+Run 14 is release 1.1: one ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` of ``8e5bf5e`` from
+a clean checkout, whose whole ``signoff`` run ended in SIGNOFF PASS with the same figures as run
+13; a second clean build of that commit was equal to it at every stage and in every view.

@@ -7,7 +7,7 @@ about 88,000 cells and ten SRAM macros on ASAP7, built for a 1,111 ps core clock
 seven-layer stack (M1 to M7), with three FP32 FMA setup lanes, a triangle-constant unit, four
 plane banks and four interpolator ports.
 
-<img src="runs/10_routed.png" width="200" alt="routed plane_setup, lanes west, bank column east, staging macros on the west edge">
+<img src="runs/14_routed.png" width="200" alt="routed plane_setup, lanes west, bank column east, staging macros on the west edge">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with their tests are in
@@ -15,61 +15,48 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **signed off**: run 10 built the flow from an empty build folder, at commit
-`4fdeb57` through placement, the tree, routing and the ECO's first round, and at `ec2bc39`,
-which gives the ECO stage its rounds with the same first-round body, from the second round on
-(by that commit's make rule, run by hand, then `make gds` and `make views`). The whole `signoff
-run signoff/plane_setup.toml --record` in both modes at every corner ended in **SIGNOFF PASS** (28 checks passed, 6 not applicable), recorded in
-[runs/signoff.csv](runs/signoff.csv) (record
-[runs/10_port_branches_slew_eco.rst](runs/10_port_branches_slew_eco.rst)). `make checks`,
-`make check-views` and `make clock-report` passed on the same database, and
-[signoff/pending](signoff/pending) was empty for it. Release 1.0 is described under Release below.
-
-Release 1.1 (a tree rebuilt for skew, spare cells, and a flow that repeats exactly) is not
-released yet. Its first candidate, run 12 (two clean builds of `01576ba`), failed sign-off on
-clock slew alone. Run 13 added a clock-slew repair to the ECO stage and ran that stage of
-commit `9e5899a` on run 12's routed database, followed by `make signoff` at the same commit:
-every measured item of `signoff` passed, and it ended in SIGNOFF FAIL only on the pending row
-for clock slew, which it no longer needed, and on the record's cell area (2.4% smaller than
-release 1.0's). One clean `make signoff` of the final commit and the release run are still to
-be made. The section Release 1.1 below gives the figures against the release's targets.
+Release 1.1 is **signed off**. Run 14 built commit `8e5bf5e` from a clean checkout and an
+empty build folder by one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (10,592 s). Its
+whole `signoff` run in both modes at every corner ended in **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable, the last because the run wrote the record),
+recorded in [runs/signoff.csv](runs/signoff.csv) (record
+[runs/14_release_1_1.rst](runs/14_release_1_1.rst)), and `make checks`, `make check-views` and
+`make clock-report` passed on the same database. The next commit, `f0e4b53`, adds
+[release/1.1](release/1.1), its six `[[rebuilt]]` entries and the record, and `signoff run
+signoff/plane_setup.toml --release` on it ended in **SIGNOFF PASS**. Of the nine rows of
+release 1.1's targets table, six are met, the register spread is met at the end but not after
+the tree, and the gated groups' means and the hold cells are missed; their figures are in
+Release 1.1 below and in [signoff/pending](signoff/pending) as the project's own rows. Release 1.0 (run 10) is
+described under Release 1.0.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1,111 ps at SS, 5% OCV, 25 ps uncertainty | signoff, func: setup +5.3 ps at SS (+194.2 at TT, +294.1 at FF), TNS 0 | run 10 |
-| Hold at FF, 8 ps uncertainty | signoff, func and shift: +6.5 ps at FF, +17.5 at SS, +12.6 at TT | run 10 |
-| Scan shift at 100 MHz | signoff, shift: setup +805.8 ps at SS (+867.7 at TT, +901.1 at FF); hold as in func | run 10 |
+| Core clock 1,111 ps at SS, 5% OCV, 25 ps uncertainty | signoff, func: setup +26.0 ps at SS (+212.2 at TT, +310.2 at FF), TNS 0 | run 14 |
+| Hold at FF, 8 ps uncertainty | signoff, func and shift: +7.5 ps at FF, +22.4 at SS, +16.1 at TT | run 14 |
+| Scan shift at 100 MHz | signoff, shift: setup +802.6 ps at SS (+865.5 at TT, +900.0 at FF); hold as in func | run 14 |
 | Throughput, `triangle_cycles` x `lanes` at most 368 | 117.15 x 3 = 351 | bench, workload |
 | FMA loop at most 6 cycles | 6, asserted in `setup_lane` | bench |
 | Request-to-plane latency at most 5 cycles | 5 | bench, latency |
 | Reciprocal within one ulp | 1 ulp worst over all 2^23 mantissas | `make recip-check` |
-| About 52,000 cells, LANES 3 to 5 | 88,243 cells synthesized at LANES = 3 (the smallest; signoff's count) | run 10 |
-| 2:1 outline at 52% starting utilization | die 140.40 x 276.48 um (38,818 um2, goal at most 38,820), core 136.08 x 272.16 um; 52.9% placed, 55.0% routed (cells 15,428 um2 and macros 4,936 um2) | run 10 |
-| SLVT at most 28% of cells | 2.46% (2,338 of 95,123) routed | run 10, `make checks` |
-| Static IR drop within 3% | 1.26% on VDD (8.84 mV), 1.20% on VSS (8.39 mV), fed over the M7 straps | run 10 |
-| Idle power at most 15% of the workload figure | 11.0% (2.721 of 24.754 mW, typical corner, routed; clock group 2.219 mW of the idle figure) | run 10, `make checks` |
-| Signals and power on M1 to M7 | nothing above M7; power takes 4.7%, 12.9% and 5.5% of the M5, M6 and M7 tracks, signals 16.0%, 3.7% and 2.2% | run 10, `make checks` |
-| DRC and LVS, no class of error beyond a stock block's | DRC 0 violations beyond the stock classes (23,646 markers in 15 stock rules); router 0 markers; LVS passes (7 of 7) | run 10 |
-| Clock slew and port skew (sign-off's limits: 60 ps at TT, 55.55 ps for `clk`, 125 ps for `hclk`) | 51.8 ps at TT; port skew 55.4 ps at SS against 55.55 (`clk`), 5.1 ps (`hclk`) | run 10 |
+| About 52,000 cells, LANES 3 to 5 | 88,243 cells synthesized at LANES = 3 (the smallest; signoff's count) | run 14 |
+| 2:1 outline at 52% starting utilization | die 140.40 x 276.48 um (38,818 um2, goal at most 38,820), core 136.08 x 272.16 um; 52.9% placed, 54.5% routed (cells 15,059 um2 and macros 4,936 um2) | run 14 |
+| SLVT at most 28% of cells | 1.98% (1,833 of 92,775) routed | run 14, `make checks` |
+| Static IR drop within 3% | 1.23% on VDD (8.58 mV), 1.14% on VSS (7.99 mV), fed over the M7 straps | run 14 |
+| Idle power at most 15% of the workload figure | 10.6% (2.573 of 24.360 mW, typical corner, routed; clock group 2.070 mW of the idle figure) | run 14, `make checks` |
+| Signals and power on M1 to M7 | nothing above M7; power takes 4.7%, 12.9% and 5.5% of the M5, M6 and M7 tracks, signals 15.8%, 3.7% and 1.8% | run 14, `make checks` |
+| DRC and LVS, no class of error beyond a stock block's | DRC 0 violations beyond the stock classes (23,740 markers in 16 stock rules); router 0 markers; LVS passes (7 of 7) | run 14 |
+| Clock slew and port skew (sign-off's limits: 60 ps at TT, 55.55 ps for `clk`, 125 ps for `hclk`) | 43.5 ps at TT; port skew 37.80 ps at SS against 55.55 (`clk`), 5.0 ps (`hclk`) | run 14 |
 
-The clock tree of run 10 has BUFx12 leaves of up to 30 sinks within 50 um, centred on their
-sinks, with BUFx2 delay buffers in front of the shallow gated branches that hold port
-registers, so that those registers meet the port skew limit. At the tree stage the registers'
-arrivals spread from 351.6 to 560.7 ps at the slow corner (mean 479.0 ps, 2,748 buffers,
-`make clock-report`). The hold repairs added 1,866 buffers (533 after the tree, 1,297 at global
-route, 36 in the ECO), 2.0% of the standard cells; `make clock-report` counts 2,747 HB cells
-and hold buffers at the end (2.9%), 881 of which stood in the design before the tree's hold
-repair (1,414 at the tree stage less the 533 that it added). On the final database with its
-extraction the register arrivals spread from 304.8 to 515.6 ps at SS (210.9 ps). The ECO stage ran two rounds on the routed
-database: the first took 139 pins over 290 ps of slew to none, put 33 clock buffers in front of
-early port registers and repaired hold, and the second repaired the one hold endpoint that the
-first round's reroute had left at -1.0 ps. The block is 95,123 standard cells after routing
-(15,428 um2), with a total power of 70.4 mW at the workload (44.9 mW of it the SRAMs'
-Liberty power and the specification's estimates).
-
-The margins are thin in two places: setup at SS is +5.3 ps, on `ip_tri_ready` into the plane
-store's tag counts, and the port skew at SS is 0.16 ps inside its limit. Both are listed under
-Open.
+The clock tree of release 1.1 drives every gated group from `clk` or `hclk` on one level, with
+BUFx12 leaves, no dummy loads, and the groups balanced to the mean at the tree stage
+([doc/plan.rst](doc/plan.rst), Clock structure). At the tree stage the `clk` registers'
+arrivals spread from 430.7 to 569.2 ps at the slow corner (138.5 ps); on the final database
+with its extraction from 413.3 to 507.8 ps (94.5 ps), with the gated groups' means 87.9 ps
+apart (`make clock-report`). The ECO stage split nine leaf nets for clock slew and repaired
+setup to 20 ps and hold to 9 ps in two rounds. 2,049 hold buffers and HB cells stand in the
+final database (2.2% of 92,775 standard cells): 744 from the tree stage's repair and 1,305
+after it. The block is 92,775 standard cells after routing (15,059 um2), 492 of them spare
+cells, with a total power of 70.01 mW at the workload (44.9 mW of it the SRAMs' Liberty power
+and the specification's estimates).
 
 ## Build and test
 
@@ -104,7 +91,8 @@ check, also on two damaged copies that it must reject. CI places without the tim
 passes (`PLACE_TIMING_DRIVEN=0`), which take 17 of the placement's 22 minutes and change
 nothing that its checks read. Even so CI takes about 20 minutes, the aim (rehearsals on a clean clone with an empty HOME:
 21 min 52 s at commit `225bffa` on an idle machine, 27 min 12 s at `de9cdad` while the machine
-was finishing run 12's sign-off, and 19 min 19 s at `b32a7aa` beside one eight-thread build).
+was finishing run 12's sign-off, 19 min 19 s at `b32a7aa` beside one eight-thread build, and
+18 min 35 s at the release commit `f0e4b53` beside the release run).
 
 `LANES` (3 to 5) overrides the lane count and `THREADS` the thread count of every tool, for
 example `make synth LANES=4 THREADS=4`.
@@ -159,93 +147,114 @@ differed from the manifest's checksums, with setup at SS +1.0 ps instead of +5.3
 `optimize_mirroring`, which flipped a different few cells from one input in different sessions
 (run 12); it is left out of the flow since commit `b0bda76`.
 
-## Release 1.1 (not released)
+## Release 1.1
 
 Release 1.1 rebuilds the clock tree for skew, adds spare cells and makes the flow repeat
-exactly, with the function, outline, pin order and testbench unchanged. The tree stage drives
-small gated groups on one level, builds no dummy loads and balances the groups to the mean
-(doc/plan.rst, Clock structure); seven trees were tried at the tree stage first (run 11,
-[runs/11_tree_trials.rst](runs/11_tree_trials.rst)). 82 groups of spare gates (492 cells) stand
-on a grid (doc/plan.rst, Spare cells), and `make spare-cells` checks them after routing. The
-flow's port registers are sign-off's set against sign-off's mean. The ECO stage splits clock
-nets whose register clock pins read over 55 ps of slew at SS, repairs setup to 20 ps and hold
-to 9 ps, and a first round that splits routes every signal net again (doc/plan.rst, Clock
-structure).
+exactly, with the function, outline, pin order and testbench unchanged. It is the design of run
+14 ([runs/14_release_1_1.rst](runs/14_release_1_1.rst)): commit `8e5bf5e`, built from a clean
+checkout and an empty build folder by one `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, which
+ran the whole flow, `make views`, the whole recorded `signoff` run, `make checks` and `make
+clock-report`; `make check-views` ran afterwards on the same build. [release/1.1](release/1.1)
+holds the abstract (LEF), the timing models at SS, TT and FF (Liberty), the SDC of each mode and
+the spare cells' places (`spare_cells.txt`), and its manifest gives those and, by checksum, the
+GDS, the netlists with and without physical-only cells and the SPEF. A second clean checkout of
+`8e5bf5e` built by `make views THREADS=8` (8,960 s) gave the same database at every stage and
+the same SHA-256 for all ten views, as the manifest states. The release commit `f0e4b53` adds
+the folder, its six `[[rebuilt]]` entries and the record, and `signoff run signoff/plane_setup.toml
+--release` at that commit on run 14's build ended in **SIGNOFF PASS** (30 checks passed; frozen, antenna, levels and faults not applicable; `rebuilt` 6 of 6, `record` 23 of 23 within 2% of the record; 1,728 s).
 
-Run 12 ([runs/12_two_clean_builds.rst](runs/12_two_clean_builds.rst)) built commit `01576ba`
-twice from clean checkouts at eight threads. Every stage's database was equal between the two,
-and six of the ten views were equal to the byte; the GDS and SPEF differed only in date stamps
-and the mode SDCs in the order of twelve derate lines, which commit `de9cdad` removes. It
-failed sign-off on clock slew (73.1 ps at TT on lane 0's leaf nets, from the wires' resistance).
-Run 13 ([runs/13_clock_slew_eco.rst](runs/13_clock_slew_eco.rst)) tried the ECO's repair on
-run 12's routed database in six trials and then ran `make signoff` at `9e5899a` on the result.
-A third clean build (of `172554a`) was equal to run 12 at every stage up to routing and to run
-13 after the ECO's first round, and a fourth (of `9e5899a`) to run 13 after both ECO rounds. `make checks` and `make clock-report` passed on run 13.
+What changed against release 1.0 (doc/plan.rst, Clock structure and Spare cells): the tree
+stage drives small gated groups on one level, builds no dummy loads and balances the groups to
+the mean; seven trees were tried at the tree stage first (run 11,
+[runs/11_tree_trials.rst](runs/11_tree_trials.rst)). The flow's port registers are sign-off's
+set against sign-off's mean. The ECO stage splits clock nets whose register clock pins read
+over 55 ps of slew at SS, repairs setup to 20 ps and hold to 9 ps, and a first round that splits
+routes every signal net again (run 13, [runs/13_clock_slew_eco.rst](runs/13_clock_slew_eco.rst)).
+82 groups of spare gates (492 cells) stand on a grid, and `make spare-cells` checks them after
+routing. `optimize_mirroring`, which did not repeat from one input, is left out, and the GDS,
+SPEF and mode SDCs carry no date stamps or session-dependent order.
 
-| Item | Release 1.0 (run 10) | Run 12 | Run 13 | Target |
+| Item | Release 1.0 (run 10) | Release 1.1 (run 14) | Target | State |
 |---|---|---|---|---|
-| `clk` register spread at SS, after the tree / at the end (`make clock-report`) | 209.1 / 210.9 ps | 138.5 / 95.3 ps | 138.5 / 94.5 ps | at most 100 (aim 80): missed after the tree |
-| Gated-group means at SS, highest less lowest, at the end | 127 ps | 88.1 ps | 87.9 ps | at most 60: missed |
-| Setup at SS, func (signoff) | +5.3 ps | +12.6 ps | +26.0 ps | at least +20: met |
-| Port skew at SS, `clk` (signoff) | 55.39 ps | 34.28 ps | 37.80 ps | at most 45: met |
-| Hold at FF, both modes (signoff) | +6.5 ps | +6.2 ps | +7.5 ps | at least +5: met |
-| Hold buffers and HB cells, share of standard cells | 2.9% | 2.2% (2,000 of 92,715) | 2.2% (2,049 of 92,775) | at most 1.0%: missed |
-| Idle against sustained (`make checks`) | 11.0% | 10.5% | 10.6% (2.573 of 24.360 mW) | at most 12.0%: met |
-| Clock group at the workload (`make checks`) | 4.044 mW | 3.642 mW | 3.660 mW | at most 4.12 mW: met |
-| Clock slew at TT (signoff, limit 60 ps) | 51.8 ps | 73.1 ps | 43.5 ps | passes |
-| The rest (`signoff`, outline, SLVT, IR, DRC, LVS, track table, throughput) | SIGNOFF PASS | SIGNOFF FAIL on clock slew | every measured item passes; outline equal, SLVT 1.98%, IR 1.23%, DRC 0 beyond stock, LVS pass, power 70.01 mW, throughput 351 | SIGNOFF PASS from one clean build: not yet made |
+| `clk` register spread at SS, after the tree / at the end (`make clock-report`) | 209.1 / 210.9 ps | 138.5 / 94.5 ps | at most 100 (aim 80) | met at the end, missed after the tree |
+| Gated-group means at SS, highest less lowest, at the end (`make clock-report`) | 127 ps | 87.9 ps | at most 60 | missed |
+| Setup at SS, func (`signoff`) | +5.3 ps | +26.0 ps | at least +20 | met |
+| Port skew at SS, `clk` (`signoff`) | 55.39 ps | 37.80 ps | at most 45 | met |
+| Hold at FF, both modes (`signoff`) | +6.5 ps | +7.5 ps | at least +5 | met |
+| Hold buffers and HB cells, share of standard cells (`make clock-report`) | 2.9% | 2.2% (2,049 of 92,775) | at most 1.0% | missed |
+| Idle against sustained (`make checks`) | 11.0% | 10.6% (2.573 of 24.360 mW) | at most 12.0% | met |
+| Clock group at the workload (`make checks`) | 4.044 mW | 3.660 mW | at most 4.12 mW | met |
+| The rest (`signoff`, outline, SLVT, IR, DRC, LVS, track table, throughput) | SIGNOFF PASS | SIGNOFF PASS; outline equal, SLVT 1.98%, IR 1.23%, DRC 0 beyond stock, LVS pass, power 70.01 mW, wire 753,035 um, throughput 351; no recorded figure worse by more than 2% against run 10 | SIGNOFF PASS, no figure worse by more than 2% | met |
 
-What limits each miss, as read in runs 12 and 13: the balancing at the tree stage did not
-settle (lane 1's operand words stayed about 50 ps late, with no faster net near them), and the
-clock report's platform wire estimate at the tree stage differs from the flow's M5 estimate; of
-the 2,049 hold cells, 744 come from the tree stage's repair and 1,305 after it, most from the
-route stage's repair at 12 ps of margin on global-route parasitics, which read hold at FF about
-13 ps better than the extraction after detailed routing (run 12: +11.2 ps after the repair,
--2.1 ps after detailed routing). The ECO stage changes none of these. The release still needs
-one clean `make signoff SIGNOFF_FLAGS=--record` of the final commit, then the release commit
-(release/1.1, its `[[rebuilt]]` entries and the record) and `signoff run --release` on it.
+Every figure in the table's release 1.1 column comes from run 14, the build of commit
+`8e5bf5e`; the release 1.0 column from run 10 (commits `4fdeb57` and `ec2bc39`).
+
+What limits each miss, after the attempts that runs 11 to 13 record (seven trees judged at the
+tree stage in run 11, the chosen one routed and balanced in run 12, the ECO's repairs and a
+route-stage hold trial in run 13):
+
+- Spread after the tree (138.5 ps against 100) and group means (87.9 ps against 60): the tree
+  stage balances to its own estimate of the clock wires (on M5), by which its database reads
+  94.3 ps of register spread and 77.6 ps of group means; the clock report, on the platform's
+  wire values, reads 138.5 and 134.5 ps on the same database, with lane 1's operand words the
+  latest, and the extraction after routing 94.5 and 87.9 ps. The balancing also did not settle
+  below 81 ps of group means in its own rounds, with no faster net near the late words. The ECO
+  stage does not move groups.
+- Hold cells (2.2% against 1.0%): 744 come from the tree stage's repair, which repairs hold to
+  zero, and 1,305 after it, most from the route stage's repair at 12 ps of margin on
+  global-route parasitics, which read hold at FF about 13 ps better than the extraction after
+  detailed routing (run 12: +11.2 ps after the repair, -2.1 ps after detailed routing). A
+  route-stage trial at 4 ps of margin placed 341 hold buffers in place of 1,240 but left -9.9
+  ps at FF after detailed routing (run 13 record); its ECO was not run to the end, and the
+  change is not in the flow.
+
+Repeatability (D7 of the review): run 14 compared two clean builds of `8e5bf5e` at eight
+threads on this machine: every stage's database, the final SPEF, the GDS and all ten views were equal to the
+byte, and equal to run 13's. With runs 12 and 13 that makes six clean builds since
+`optimize_mirroring` was left out (two of `01576ba`, one of `172554a`, one of `9e5899a`, two
+of `8e5bf5e`), and no stage that two of them share differed. The spread between independent
+builds on this machine is therefore zero, and release 1.1's margins (+26.0 ps of setup at SS,
++7.5 ps of hold at FF, 17.75 ps of port skew inside the limit) stand above it; a build on
+another machine or at another thread count was not made.
 
 ## Open
 
-[signoff/pending](signoff/pending) holds release 1.1's three missed targets and the clean build
-that it still needs, each with its figure. Known weaknesses:
+[signoff/pending](signoff/pending) holds release 1.1's three missed targets as the project's own
+rows, each with its figure; no row covers a `signoff` check. Known weaknesses:
 
-- Release 1.0, the signed-off design, has +5.3 ps of setup at SS (`ip_tri_ready` into the
-  plane store's tag counts), port skew 0.16 ps inside its limit and a register spread of 209 ps
-  at the tree stage, paid for with 1,866 hold buffers. Release 1.1's candidate (run 13) takes
-  these to +26.0 ps, 37.80 ps against 55.55 and 138.5 ps, but is not released.
-- Release 1.1 is not made: one clean `make signoff` of the final commit and the release run are
-  still to be made, and three of its targets are missed (Release 1.1 above).
-- Run 13 is the ECO of `9e5899a` on run 12's routed database, not a clean build. A clean build
-  of `9e5899a` gave the same ECO databases in both rounds, but its finish stage and views were
-  not compared and no clean build has run `signoff` with the repair.
+- Release 1.1 misses three of its own targets (Release 1.1 above): the `clk` register spread
+  after the tree, 138.5 ps against 100 (94.5 ps at the end meets it); the gated groups' means,
+  87.9 ps apart against 60; and the hold buffers and HB cells, 2.2% of the standard cells
+  against 1.0%.
 - Hold cells: a route-stage trial at 4 ps of hold margin in place of 12 inserted 341 hold
   buffers in place of 1,240 and left -9.9 ps at FF after detailed routing (run 13 record); its
-  ECO was not read, and the change is not in the flow.
-- The ECO's first round routes every signal net again when it splits clock nets (1,645 s in
-  run 13), because an incremental route left 57 and 178 router markers in two trials; the
-  incremental route's failure around the split buffers was not traced further.
-- The flow's byte-for-byte repeatability of the GDS, SPEF and mode SDCs (commit `de9cdad`) was
-  checked on parts of the flow only; two full builds at that commit were not compared.
+  ECO was not run to the end, and the change is not in the flow.
+- The ECO's first round routes every signal net again when it splits clock nets (about 1,650 s),
+  because an incremental route left 57 and 178 router markers in two trials of run 13; the
+  incremental route's failure around the split buffers was not traced further. Before that full
+  route the stage still removes the changed nets' wires one by one, which is wasted work.
+- Repeatability was shown on this machine at eight threads only (six clean builds in runs 12
+  to 14, every shared stage equal); a build on another machine or at another thread count was
+  not compared.
 - `optimize_mirroring` flipped a different few cells from one input in different sessions, at
   eight threads (`tests/repro/mirroring_threads.sh`: 2 distinct results of 2) and, within a full
   placement stage, at one. The cause inside the tool was not traced; the flow leaves the step
   out. `write_sdc`'s order of the per-cell derates varied between sessions too, which
   `tests/repro/write_sdc_order.sh` did not reproduce in eight runs; the flow sorts those lines.
+- DRC: LIG.LISD.S.7, one of the stock classes, has 88 markers in run 14 where run 10 had none;
+  `signoff` does not judge the stock classes, and the markers' places were not read.
 - CI takes about the 20 minutes that it aims at, and more on a busy machine (rehearsals on a
   clean clone with an empty HOME: 21 min 52 s at `225bffa` on an idle machine, 27 min 12 s at
-  `de9cdad` on a busy one, 19 min 19 s at `b32a7aa` beside one build), most of it in global
-  placement and the mutant runs.
+  `de9cdad` on a busy one, 19 min 19 s at `b32a7aa` beside one build, and 18 min 35 s at the release commit `f0e4b53` beside the release run), most of it
+  in global placement and the mutant runs.
 - The clock-gate checker reaches inside the design, which sign-off's bench may not, so it is in
   the project's own bench builds only and cannot catch a clock-gate mutant in sign-off's runs.
 - The timing models' clock-to-output arcs come from the late paths only, so a top level must time
   hold on the block's outputs from its netlist and SPEF (doc/integration.rst, Outline and views).
-- The `rtl` check proves 20,747 of 20,840 registers' next states and leaves 93 compare points
+- The `rtl` check proves 20,670 of 20,838 registers' next states and leaves 168 of 63,401 compare points
   (the FMAs' `stage3_magnitude` bits behind the merged `stage2_product_sum` bits listed under
-  `[[retimed]]`) to 20,000 random cycles, which found no difference (run 10). In run 13 it proved
-  20,670 of 20,838 registers and left 168 of 63,401 compare points to 64 random runs of 20,000
-  cycles, which found no difference; the points that it names are `stage3_magnitude` bits, and
-  it notes bits behind `[[retimed]]` that never changed in those cycles.
+  `[[retimed]]`) to 64 random runs of 20,000 cycles, which found no difference (run 14); it notes
+  bits behind `[[retimed]]` that never changed in those cycles.
 - The top-level bench starts every flop at zero, so a gate that would miss the power-up reset
   cannot show there. The four-state check, the random-start runs and the netlist runs from
   random starts in `signoff` cover that case.
