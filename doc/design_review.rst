@@ -322,7 +322,7 @@ specification, the run 10 record and the flow (rows E) gave these findings.
      - None does: run 10's tree database has no HB cell, and its hold repair placed all 1,414
        while its summary line said 533. The figure came from that line. The tree stage now
        counts HB cells before and after its repair and repairs hold to zero only.
-     - Run 11 trial E (0 before, 458 after); run 12: 0 before, 744 after; 2,000 hold cells at the end (2.2%); run 13: 2,049 (2.2%); run 14 (release 1.1): 744 after the tree, 2,049 at the end (2.2%), still over the 1.0% target
+     - Run 11 trial E (0 before, 458 after); run 12: 0 before, 744 after; 2,000 hold cells at the end (2.2%); run 13: 2,049 (2.2%); run 14 (release 1.1): 744 after the tree, 2,049 at the end (2.2%), still over the 1.0% target; run 15: a route-stage hold margin of 4 ps gave 1,702 (1.8%) after the ECO, with setup +16.5 ps and hold +3.6 ps, so the flow keeps 12 ps
    * - D4
      - There were no spare cells for a metal-only change.
      - medium

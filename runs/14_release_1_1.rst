@@ -203,5 +203,6 @@ Not done
 
 - The three missed targets (spread after the tree, group means, hold cells) were not taken
   further in this run; README, Release 1.1, gives what limits each.
-- The route-stage hold trial at 4 ps of margin (run 13) was not carried through the ECO.
+- The route-stage hold trial at 4 ps of margin (run 13) was carried through the ECO afterwards,
+  as run 15, and not taken into the flow.
 - The builds were compared on one machine only; a build on another machine was not made.

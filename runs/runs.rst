@@ -21,6 +21,7 @@ Run  Commit    Stage reached        WNS     TNS        Hold    Overflow  DRC    
 12   01576ba   GDS, signoff FAIL    +12.6   0          +6.2    0         0      37,036      `12_two_clean_builds.rst`
 13   9e5899a   ECO on run 12, GDS   +26.0   0          +7.5    0         0      37,036      `13_clock_slew_eco.rst`
 14   8e5bf5e   release 1.1, PASS    +26.0   0          +7.5    0         0      37,036      `14_release_1_1.rst`
+15   8e5bf5e*  ECO, hold margin 4   +16.5   0          +3.6    0         0      37,036      `15_route_hold_margin_trial.rst`
 ===  ========  ===================  ======  =========  ======  ========  =====  ==========  ===================================
 
 Run 1 is timed with fanout buffered and no wires. Runs 2 and 3 use ideal clocks and
@@ -43,3 +44,6 @@ row for clock slew that it no longer needed and on the recorded cell area (2.4% 
 Run 14 is release 1.1: one ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` of ``8e5bf5e`` from
 a clean checkout, whose whole ``signoff`` run ended in SIGNOFF PASS with the same figures as run
 13; a second clean build of that commit was equal to it at every stage and in every view.
+
+Run 15 is ``8e5bf5e`` with the route stage's hold margin at 4 ps in place of 12 (the star), on
+run 12's tree database, through the ECO stage only; its figures are the ECO stage's own report.

@@ -189,9 +189,9 @@ SPEF and mode SDCs carry no date stamps or session-dependent order.
 Every figure in the table's release 1.1 column comes from run 14, the build of commit
 `8e5bf5e`; the release 1.0 column from run 10 (commits `4fdeb57` and `ec2bc39`).
 
-What limits each miss, after the attempts that runs 11 to 13 record (seven trees judged at the
-tree stage in run 11, the chosen one routed and balanced in run 12, the ECO's repairs and a
-route-stage hold trial in run 13):
+What limits each miss, after the attempts that runs 11 to 15 record (seven trees judged at the
+tree stage in run 11, the chosen one routed and balanced in run 12, the ECO's repairs in run 13,
+and a route-stage hold margin of 4 ps carried through the ECO in run 15):
 
 - Spread after the tree (138.5 ps against 100) and group means (87.9 ps against 60): the tree
   stage balances to its own estimate of the clock wires (on M5), by which its database reads
@@ -204,9 +204,12 @@ route-stage hold trial in run 13):
   zero, and 1,305 after it, most from the route stage's repair at 12 ps of margin on
   global-route parasitics, which read hold at FF about 13 ps better than the extraction after
   detailed routing (run 12: +11.2 ps after the repair, -2.1 ps after detailed routing). A
-  route-stage trial at 4 ps of margin placed 341 hold buffers in place of 1,240 but left -9.9
-  ps at FF after detailed routing (run 13 record); its ECO was not run to the end, and the
-  change is not in the flow.
+  route-stage margin of 4 ps in place of 12 (run 15,
+  [runs/15_route_hold_margin_trial.rst](runs/15_route_hold_margin_trial.rst)) placed 341 hold
+  buffers in place of 1,240, but the ECO then added 617 in place of 65: 1,702 hold cells (1.8%),
+  with +16.5 ps of setup at SS and +3.6 ps of hold at FF by the ECO's own report, under the
+  release's setup and hold targets. The margin is not what keeps the count high, and the flow
+  keeps 12 ps.
 
 Repeatability (D7 of the review): run 14 compared two clean builds of `8e5bf5e` at eight
 threads on this machine: every stage's database, the final SPEF, the GDS and all ten views were equal to the
@@ -226,9 +229,10 @@ rows, each with its figure; no row covers a `signoff` check. Known weaknesses:
   after the tree, 138.5 ps against 100 (94.5 ps at the end meets it); the gated groups' means,
   87.9 ps apart against 60; and the hold buffers and HB cells, 2.2% of the standard cells
   against 1.0%.
-- Hold cells: a route-stage trial at 4 ps of hold margin in place of 12 inserted 341 hold
-  buffers in place of 1,240 and left -9.9 ps at FF after detailed routing (run 13 record); its
-  ECO was not run to the end, and the change is not in the flow.
+- Hold cells: run 15's route-stage hold margin of 4 ps gave 1,702 hold cells (1.8%) after the
+  ECO, with setup and hold under release 1.1's targets, so it is not in the flow; it was not
+  taken through finish or `signoff`. Fewer hold cells would need fewer hold paths at the tree
+  stage, which was not tried further.
 - The ECO's first round routes every signal net again when it splits clock nets (about 1,650 s),
   because an incremental route left 57 and 178 router markers in two trials of run 13; the
   incremental route's failure around the split buffers was not traced further. Before that full
