@@ -233,7 +233,7 @@ rows, each with its figure; no row covers a `signoff` check. Known weaknesses:
   ECO, with setup and hold under release 1.1's targets, so it is not in the flow; it was not
   taken through finish or `signoff`. Fewer hold cells would need fewer hold paths at the tree
   stage, which was not tried further.
-- The ECO's first round routes every signal net again when it splits clock nets (about 1,650 s),
+- The ECO's first round routes every signal net again when it splits clock nets (1,645 s in run 13, 1,945 s in run 14),
   because an incremental route left 57 and 178 router markers in two trials of run 13; the
   incremental route's failure around the split buffers was not traced further. Before that full
   route the stage still removes the changed nets' wires one by one, which is wasted work.
