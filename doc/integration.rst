@@ -38,10 +38,10 @@ LEF, Liberty timing models at the slow, typical and fast corners, the netlist wi
 without physical-only cells, the SPEF, and the SDC of each mode. Release 1.1's folder holds
 the abstract, the three timing models, the two mode SDCs and the spare cells' places, with a
 manifest that gives every view's size and SHA-256, the commit that made them, and whether a
-second build of that commit gave the same checksums (for release 1.1 it did, 10 of 10 files). The GDS, both netlists and
-the SPEF are given by checksum only and made again by ``make views`` in a clean checkout of
-that commit. The abstract blocks M1 to
-M7 over the whole outline, so chip wires can cross the block only above M7.
+second build of that commit gave the same checksums (for release 1.1 it did, 10 of 10 files).
+The GDS, both netlists and the SPEF are given by checksum only and made again by ``make
+views`` in a clean checkout of that commit. The abstract blocks M1 to M7 over the whole
+outline, so chip wires can cross the block only above M7.
 
 The Liberty models carry the block's own derates (5% OCV, 10% on the SRAMs), because
 ``write_timing_model`` leaves the SDC's derates out, so the top must not derate the block's
@@ -269,11 +269,10 @@ Spare cells
 
 For a later metal-only change the block carries 82 groups of spare gates, 492 cells in all,
 on a grid of 16 rows by 6 columns over the lanes, the gaps between the bank macros, the bank
-strip and the crossbar channel (specification, Spare cells). Each group is one NAND2x1,
-NOR2x1, INVx1, BUFx2 and AO22x1 in RVT with every input on the group's own TIELOx1 and the
-outputs open; with the group's inverter on its select, the AO22 serves as a two-input mux,
-which the kit does not have. The logic gates carry ``dont_touch``. No spare flop is placed.
-A group is named ``spare_g<n>_<kind>_0``, for example ``spare_g17_nand2_0``.
+strip and the crossbar channel (specification, Spare cells). Each group holds one of each
+gate in the table below (RVT), with every input on the group's own TIELOx1 and the outputs
+open; the logic gates carry ``dont_touch``, and no spare flop is placed. A group's cells are
+named ``spare_g<n>_<kind>_0``, for example ``spare_g17_nand2_0``.
 
 ``release/1.1/spare_cells.txt`` lists every spare instance with its master, the x and y of
 its origin in um from the die's south-west corner, and its orientation, as read from run 14's

@@ -17,16 +17,17 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 Release 1.1 is **signed off**. Run 14 built commit `8e5bf5e` from a clean checkout and an
 empty build folder by one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (10,592 s). Its
-whole `signoff` run in both modes at every corner ended in **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable, the last because the run wrote the record),
-recorded in [runs/signoff.csv](runs/signoff.csv) (record
+whole `signoff` run in both modes at every corner ended in **SIGNOFF PASS** (28 checks
+passed; frozen, antenna, rebuilt, levels, faults and record not applicable, the last because
+the run wrote the record), recorded in [runs/signoff.csv](runs/signoff.csv) (record
 [runs/14_release_1_1.rst](runs/14_release_1_1.rst)), and `make checks`, `make check-views` and
 `make clock-report` passed on the same database. The next commit, `f0e4b53`, adds
 [release/1.1](release/1.1), its six `[[rebuilt]]` entries and the record, and `signoff run
 signoff/plane_setup.toml --release` on it ended in **SIGNOFF PASS**. Of the nine rows of
 release 1.1's targets table, six are met, the register spread is met at the end but not after
 the tree, and the gated groups' means and the hold cells are missed; their figures are in
-Release 1.1 below and in [signoff/pending](signoff/pending) as the project's own rows. Release 1.0 (run 10) is
-described under Release 1.0.
+Release 1.1 below and in [signoff/pending](signoff/pending) as the project's own rows.
+Release 1.0 (run 10) is described under Release 1.0.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -84,15 +85,15 @@ after each stage under `build/`, which should be a link to a scratch folder.
 | `make ci` | the checks of every landing |
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs
-`signoff run signoff/plane_setup.toml --only lock,design,bench,mutants,coverage`, the flow through
-placement, the placed-design checks (unconstrained endpoints, constraints that match nothing,
-macros, supplies), `signoff run --early` on the placed database and the floorplan and scan
-check, also on two damaged copies that it must reject. CI places without the timing-driven
-passes (`PLACE_TIMING_DRIVEN=0`), which take 17 of the placement's 22 minutes and change
-nothing that its checks read. Even so CI takes about 20 minutes, the aim (rehearsals on a clean clone with an empty HOME:
-21 min 52 s at commit `225bffa` on an idle machine, 27 min 12 s at `de9cdad` while the machine
-was finishing run 12's sign-off, 19 min 19 s at `b32a7aa` beside one eight-thread build, and
-18 min 35 s at the release commit `f0e4b53` beside the release run).
+`signoff run signoff/plane_setup.toml --only lock,design,bench,mutants,coverage`, the flow
+through placement, the placed-design checks (unconstrained endpoints, constraints that match
+nothing, macros, supplies), `signoff run --early` on the placed database and the floorplan and
+scan check, also on two damaged copies that it must reject. CI places without the timing-driven
+passes (`PLACE_TIMING_DRIVEN=0`), which take 17 of the placement's 22 minutes and change nothing
+that its checks read. Even so CI takes about 20 minutes, the aim (rehearsals on a clean clone
+with an empty HOME: 21 min 52 s at commit `225bffa` on an idle machine, 27 min 12 s at `de9cdad`
+while the machine was finishing run 12's sign-off, 19 min 19 s at `b32a7aa` beside one
+eight-thread build, and 18 min 35 s at the release commit `f0e4b53` beside the release run).
 
 `LANES` (3 to 5) overrides the lane count and `THREADS` the thread count of every tool, for
 example `make synth LANES=4 THREADS=4`.
@@ -160,8 +161,10 @@ the spare cells' places (`spare_cells.txt`), and its manifest gives those and, b
 GDS, the netlists with and without physical-only cells and the SPEF. A second clean checkout of
 `8e5bf5e` built by `make views THREADS=8` (8,960 s) gave the same database at every stage and
 the same SHA-256 for all ten views, as the manifest states. The release commit `f0e4b53` adds
-the folder, its six `[[rebuilt]]` entries and the record, and `signoff run signoff/plane_setup.toml
---release` at that commit on run 14's build ended in **SIGNOFF PASS** (30 checks passed; frozen, antenna, levels and faults not applicable; `rebuilt` 6 of 6, `record` 23 of 23 within 2% of the record; 1,728 s).
+the folder, its six `[[rebuilt]]` entries and the record, and `signoff run
+signoff/plane_setup.toml --release` at that commit on run 14's build ended in **SIGNOFF PASS**
+(30 checks passed; frozen, antenna, levels and faults not applicable; `rebuilt` 6 of 6, `record`
+23 of 23 within 2% of the record; 1,728 s).
 
 What changed against release 1.0 (doc/plan.rst, Clock structure and Spare cells): the tree
 stage drives small gated groups on one level, builds no dummy loads and balances the groups to
@@ -211,14 +214,14 @@ and a route-stage hold margin of 4 ps carried through the ECO in run 15):
   release's setup and hold targets. The margin is not what keeps the count high, and the flow
   keeps 12 ps.
 
-Repeatability (D7 of the review): run 14 compared two clean builds of `8e5bf5e` at eight
-threads on this machine: every stage's database, the final SPEF, the GDS and all ten views were equal to the
-byte, and equal to run 13's. With runs 12 and 13 that makes six clean builds since
-`optimize_mirroring` was left out (two of `01576ba`, one of `172554a`, one of `9e5899a`, two
-of `8e5bf5e`), and no stage that two of them share differed. The spread between independent
-builds on this machine is therefore zero, and release 1.1's margins (+26.0 ps of setup at SS,
-+7.5 ps of hold at FF, 17.75 ps of port skew inside the limit) stand above it; a build on
-another machine or at another thread count was not made.
+Repeatability (D7 of the review): run 14 compared two clean builds of `8e5bf5e` at eight threads
+on this machine: every stage's database, the final SPEF, the GDS and all ten views were equal to
+the byte, and equal to run 13's. With runs 12 and 13 that makes six clean builds since
+`optimize_mirroring` was left out (two of `01576ba`, one of `172554a`, one of `9e5899a`, two of
+`8e5bf5e`), and no stage that two of them share differed. The spread between independent builds
+on this machine is therefore zero, and release 1.1's margins (+26.0 ps of setup at SS, +7.5 ps
+of hold at FF, 17.75 ps of port skew inside the limit) stand above it; a build on another
+machine or at another thread count was not made.
 
 ## Open
 
@@ -233,13 +236,14 @@ rows, each with its figure; no row covers a `signoff` check. Known weaknesses:
   ECO, with setup and hold under release 1.1's targets, so it is not in the flow; it was not
   taken through finish or `signoff`. Fewer hold cells would need fewer hold paths at the tree
   stage, which was not tried further.
-- The ECO's first round routes every signal net again when it splits clock nets (1,645 s in run 13, 1,945 s in run 14),
-  because an incremental route left 57 and 178 router markers in two trials of run 13; the
-  incremental route's failure around the split buffers was not traced further. Before that full
-  route the stage still removes the changed nets' wires one by one, which is wasted work.
-- Repeatability was shown on this machine at eight threads only (six clean builds in runs 12
-  to 14, every shared stage equal); a build on another machine or at another thread count was
-  not compared.
+- The ECO's first round routes every signal net again when it splits clock nets (1,645 s in run
+  13, 1,945 s in run 14), because an incremental route left 57 and 178 router markers in two
+  trials of run 13; the incremental route's failure around the split buffers was not traced
+  further. Before that full route the stage still removes the changed nets' wires one by one,
+  which is wasted work.
+- Repeatability was shown on this machine at eight threads only (six clean builds in runs 12 to
+  14, every shared stage equal); a build on another machine or at another thread count was not
+  compared.
 - `optimize_mirroring` flipped a different few cells from one input in different sessions, at
   eight threads (`tests/repro/mirroring_threads.sh`: 2 distinct results of 2) and, within a full
   placement stage, at one. The cause inside the tool was not traced; the flow leaves the step
@@ -249,20 +253,22 @@ rows, each with its figure; no row covers a `signoff` check. Known weaknesses:
   `signoff` does not judge the stock classes, and the markers' places were not read.
 - CI takes about the 20 minutes that it aims at, and more on a busy machine (rehearsals on a
   clean clone with an empty HOME: 21 min 52 s at `225bffa` on an idle machine, 27 min 12 s at
-  `de9cdad` on a busy one, 19 min 19 s at `b32a7aa` beside one build, and 18 min 35 s at the release commit `f0e4b53` beside the release run), most of it
-  in global placement and the mutant runs.
+  `de9cdad` on a busy one, 19 min 19 s at `b32a7aa` beside one build, and 18 min 35 s at the
+  release commit `f0e4b53` beside the release run), most of it in global placement and the
+  mutant runs.
 - The clock-gate checker reaches inside the design, which sign-off's bench may not, so it is in
   the project's own bench builds only and cannot catch a clock-gate mutant in sign-off's runs.
-- The timing models' clock-to-output arcs come from the late paths only, so a top level must time
-  hold on the block's outputs from its netlist and SPEF (doc/integration.rst, Outline and views).
-- The `rtl` check proves 20,670 of 20,838 registers' next states and leaves 168 of 63,401 compare points
-  (the FMAs' `stage3_magnitude` bits behind the merged `stage2_product_sum` bits listed under
-  `[[retimed]]`) to 64 random runs of 20,000 cycles, which found no difference (run 14); it notes
-  bits behind `[[retimed]]` that never changed in those cycles.
+- The timing models' clock-to-output arcs come from the late paths only, so a top level must
+  time hold on the block's outputs from its netlist and SPEF (doc/integration.rst, Outline and
+  views).
+- The `rtl` check proves 20,670 of 20,838 registers' next states and leaves 168 of 63,401
+  compare points (the FMAs' `stage3_magnitude` bits behind the merged `stage2_product_sum` bits
+  listed under `[[retimed]]`) to 64 random runs of 20,000 cycles, which found no difference (run
+  14); it notes bits behind `[[retimed]]` that never changed in those cycles.
 - The top-level bench starts every flop at zero, so a gate that would miss the power-up reset
   cannot show there. The four-state check, the random-start runs and the netlist runs from
   random starts in `signoff` cover that case.
 - The block is 88,243 cells after synthesis against the specification's estimate of 52,000, at
   the smallest lane count.
-- The SRAMs have a typical timing view only, no power view and no layout, so timing through them,
-  their power, the IR drop and DRC and LVS over them are estimates.
+- The SRAMs have a typical timing view only, no power view and no layout, so timing through
+  them, their power, the IR drop and DRC and LVS over them are estimates.
