@@ -227,7 +227,7 @@ to read-only or unmapped addresses are ignored.
 =======  ===============  ======  ===========  =================================================
 Offset   Name             Access  Reset        Fields
 =======  ===============  ======  ===========  =================================================
-0x000    ID               RO      0x50530001
+0x000    ID               RO      0x50530002   [7:0] revision, [31:8] 0x505300
 0x004    LANES            RO      LANES        [2:0] number of setup lanes
 0x008    CONTROL          RW      0x00002001   [0] enable, [13:8] tag_limit
 0x00C    STATUS           RO      0            [0] core_ready, [1] busy, [13:8] tags_in_use
@@ -241,9 +241,24 @@ Offset   Name             Access  Reset        Fields
 CONTROL.enable set to 0 keeps ``vtx_ready`` low at the next header, and the triangle in
 progress completes. CONTROL.tag_limit bounds the tags out of the FREE state; 0 and values
 above 32 act as 32. STATUS.core_ready is high once the core is out of reset and has
-applied a configuration. STATUS.busy is high while a triangle is in staging, in the lanes
-or in the record queue. STATUS.tags_in_use counts the tags that are not FREE. The counters
+applied a configuration. STATUS.tags_in_use counts the tags that are not FREE. The counters
 wrap at 2^32 and are cleared only by ``rst_n``.
+
+STATUS.busy is high while a triangle is in staging, in the triangle-constant unit, in the
+lanes or in the record queue, while the crossbar holds an accepted request or a plane that
+its port has not taken (a queue entry, a credit in use or an output entry), and while any
+tag is out of FREE. So busy low with core_ready high means that the unit holds no work: a
+power manager that stops ``clk`` once the unit reads idle leaves no accepted request, no
+undelivered plane and no announced tag inside it, and no interpolator waits on a plane
+that only a running clock could deliver. Busy is defined only while STATUS.core_ready reads
+1. After a fabric reset both read 0 until the first copy from the core, about 13 ``hclk``
+cycles later, even with work inside. Busy falls at most one copy after the last plane is
+taken and the last tag released, which is about 16 ``hclk`` cycles.
+
+The ID register's low byte is the revision: 0x01 for the base layers of releases 1.0 and
+1.1, 0x02 for the metal revision of release 1.2, and the next value for a later base-layer
+release. Releases 1.0 and 1.1 read 0x50530001, and their STATUS.busy leaves out the
+crossbar and the tags.
 
 Counters and status are kept in the core domain and copied to the fabric side
 continuously, so a read returns a value at most about 16 ``hclk`` cycles old. CONTROL is

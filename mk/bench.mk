@@ -3,14 +3,15 @@
 BENCH_DIR ?= build/bench
 # The clock-gate checker binds into the design, which sign-off's bench may not do, so only these
 # builds add it.
-BENCH_CHECKERS := tb/clock_gate_check.sv
+BENCH_TB ?= tb
+BENCH_CHECKERS = $(BENCH_TB)/clock_gate_check.sv
 BENCH_JOBS ?= 4
 BENCH_PERIOD_NS ?= 1.111
 BENCH_TESTS ?= workload mixed backpressure core_reset fabric_reset latency errors degenerate tag_reuse config special
 BENCH_RTL ?= $(filter-out rtl/plane_setup.sv,$(wildcard rtl/*.sv)) $(wildcard rtl/models/*.sv rtl/macro_models/*.sv)
 BENCH_TOP_RTL ?= rtl/plane_setup.sv
 BENCH_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-	--top-module plane_setup_tb --x-initial unique --x-assign unique -j $(BENCH_JOBS) -Itb
+	--top-module plane_setup_tb --x-initial unique --x-assign unique -j $(BENCH_JOBS) -I$(BENCH_TB)
 
 # LANES values other than the one in the RTL
 BENCH_LANES_DEFAULT = $(shell sed -n 's/.*parameter *int *LANES *= *\([0-9]\).*/\1/p' $(BENCH_TOP_RTL) | head -1)
@@ -21,7 +22,7 @@ BENCH_LANES_OTHERS = $(filter-out $(BENCH_LANES_DEFAULT),3 4 5)
 # build in $(1) with the top $(2) and the other RTL $(3)
 define bench_build
 	mkdir -p $(1)
-	verilator $(BENCH_FLAGS) --Mdir $(1)/obj -o bench $(2) $(3) tb/plane_setup_tb.sv $(BENCH_CHECKERS) > $(1)/build.log 2>&1 \
+	verilator $(BENCH_FLAGS) --Mdir $(1)/obj -o bench $(2) $(3) $(BENCH_TB)/plane_setup_tb.sv $(BENCH_CHECKERS) > $(1)/build.log 2>&1 \
 		|| (tail -20 $(1)/build.log; exit 1)
 endef
 
