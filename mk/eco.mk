@@ -6,7 +6,7 @@
 ECO_COPY := build/patched
 ECO_RTL_PATCHES := eco/rtl.patch
 ECO_TEST_PATCHES := $(filter-out $(ECO_RTL_PATCHES),$(sort $(wildcard eco/*.patch)))
-ECO_COPIED := rtl tb tests/unit design.json
+ECO_COPIED := rtl tb tests/unit tests/four_state design.json
 
 .PHONY: patched patched-tests-on-base
 
@@ -52,3 +52,79 @@ eco-synth: patched
 	cmp -s rtl/clock_gate.sv $(ECO_COPY)/rtl/clock_gate.sv
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	    RTL_FILES="$(subst $(ECO_COPY)/rtl/clock_gate.sv,rtl/clock_gate.sv,$(ECO_RTL_FILES))"
+
+# Base
+# Release 1.1's views, rebuilt by the unchanged flow, against the checksums of its manifest
+.PHONY: base-manifest
+base-manifest: views
+	$(PYTHON) scripts/compare_manifest.py release/1.1/MANIFEST.rst $(VIEWS_DIR) | tee build/base_manifest.log
+
+# Metal-only ECO
+# The patch joins spare gates into release 1.1's final database. The stage writes the database,
+# DEF, netlist and SPEF in build/metal_eco, then lists the nets whose pins or wires differ from
+# the start.
+METAL_ECO_DIR := build/metal_eco
+METAL_ECO_ODB := $(METAL_ECO_DIR)/plane_setup.odb
+METAL_ECO_PATCH := eco/release_1_2.eco
+METAL_ECO_GDS := build/metal_eco_gds/plane_setup.gds
+METAL_ECO_VIEWS := build/metal_eco_views
+
+.PHONY: metal-eco eco-gds eco-views eco-checks eco-checks-damaged eco-clock-report eco-check-views eco-signoff
+
+metal-eco: $(METAL_ECO_ODB)
+$(METAL_ECO_ODB): $(FINAL_ODB) $(METAL_ECO_PATCH) flow/metal_eco.tcl scripts/def_net_diff.py
+	rm -rf $(METAL_ECO_DIR)
+	mkdir -p $(METAL_ECO_DIR)
+	METAL_ECO_DIR=$(METAL_ECO_DIR) METAL_ECO_PATCH=$(METAL_ECO_PATCH) $(BACKEND_TIME) $(BACKEND_OPENROAD) \
+	    flow/metal_eco.tcl > $(METAL_ECO_DIR)/metal_eco.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(METAL_ECO_DIR)/metal_eco.log; exit 1; }
+	$(PYTHON) scripts/def_net_diff.py $(FINAL_DIR)/plane_setup.def $(METAL_ECO_DIR)/plane_setup.def \
+	    $(METAL_ECO_DIR)/moved_pins.txt > $(METAL_ECO_DIR)/nets_rerouted.txt || { rm -f $@; exit 1; }
+	tail -n 1 $(METAL_ECO_DIR)/nets_rerouted.txt >> $(METAL_ECO_DIR)/metal_eco.rpt
+	cat $(METAL_ECO_DIR)/metal_eco.rpt
+
+# GDS, and the layers that differ from release 1.1's GDS
+eco-gds: $(METAL_ECO_GDS)
+$(METAL_ECO_GDS): $(METAL_ECO_ODB) $(GDS) flow/gds.py scripts/mask_list.py
+	mkdir -p $(@D)
+	$(BACKEND_TIME) $(PYTHON_EXE) flow/gds.py $(METAL_ECO_DIR)/plane_setup.def $@ > $(@D)/gds.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(@D)/gds.log; exit 1; }
+	$(BACKEND_TIME) $(PYTHON_EXE) scripts/mask_list.py $(GDS) $@ > $(@D)/mask_list.txt 2> $(@D)/mask_list.log \
+	    || { rm -f $@; cat $(@D)/mask_list.txt; tail -n 20 $(@D)/mask_list.log; exit 1; }
+	tail -n 3 $(@D)/mask_list.txt
+
+eco-views: $(METAL_ECO_GDS) flow/views.tcl
+	$(call write_views,$(METAL_ECO_VIEWS),$(METAL_ECO_DIR),$(METAL_ECO_GDS))
+	cmp release/1.1/plane_setup.lef $(METAL_ECO_VIEWS)/plane_setup.lef && echo "abstract equal to release 1.1's"
+
+# The project's checks, the clock report and the views' checks on the patched database
+ECO_CHECKS_ARGS = CHECKS_DATABASE=$(METAL_ECO_ODB) CHECKS_SPARE_PATCH=$(METAL_ECO_PATCH) \
+	FOUR_STATE_ARGS="--design $(ECO_COPY)/design.json"
+
+eco-checks: patched
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS_ARGS)
+
+eco-clock-report:
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_FINAL=$(METAL_ECO_ODB)
+
+eco-check-views:
+	$(MAKE) --no-print-directory check-views FINAL_DIR=$(METAL_ECO_DIR) VIEWS_DIR=$(METAL_ECO_VIEWS)
+
+# The spare-cell check must fail on a copy of the patched database with one patched input moved to
+# another spare's net
+eco-checks-damaged:
+	test -f $(METAL_ECO_ODB) || { echo "FAIL: $(METAL_ECO_ODB) is missing"; exit 1; }
+	mkdir -p $(CHECKS_DAMAGED)
+	printf '%s\n' "read_db $(METAL_ECO_ODB)" "source scripts/damage_patch.tcl" \
+	    "write_db $(CHECKS_DAMAGED)/patch_wrong.odb" \
+	    | SPARE_PATCH=$(METAL_ECO_PATCH) $(CHECKS_OPENROAD) /dev/stdin > $(CHECKS_DAMAGED)/patch_wrong.log
+	grep "^moved " $(CHECKS_DAMAGED)/patch_wrong.log
+	CHECK_INPUT=$(CHECKS_DAMAGED)/patch_wrong.odb SPARE_LIST=$(CHECKS_SPARES) SPARE_PATCH=$(METAL_ECO_PATCH) \
+	    $(CHECKS_OPENROAD) scripts/check_spares.tcl | grep -v "^\[" | tee $(CHECKS_DAMAGED)/spare_patch.log || true
+	grep -q "^WRONG " $(CHECKS_DAMAGED)/spare_patch.log && grep -q "^FAIL" $(CHECKS_DAMAGED)/spare_patch.log
+
+# Sign-off of release 1.2
+ECO_SIGNOFF_CONFIG := signoff/plane_setup_eco.toml
+ECO_SIGNOFF_OUT := build/signoff/plane_setup_eco
+eco-signoff: patched eco-synth eco-views
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)

@@ -4,9 +4,16 @@ set -euo pipefail
 
 # A --replace file from build/ stands in for the RTL file of its name
 out=build/checks/four_state
+design=design.json
+bench=tests/four_state/four_state_tb.sv
 replacements=()
 while [ $# -gt 0 ]; do
     case $1 in
+        --design)
+            design=$2
+            out=build/checks/four_state_$(basename $(dirname $design))
+            bench=$(dirname $design)/tests/four_state/four_state_tb.sv
+            shift 2 ;;
         --replace)
             [[ $2 == build/* ]] || { echo "FAIL: replacement $2 is not under build/"; exit 1; }
             replacements+=("$2")
@@ -23,7 +30,9 @@ done
 
 # RTL list
 sources=()
-for file in $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') rtl/models/*.sv; do
+[ -f $design ] || { echo "FAIL: $design is missing"; exit 1; }
+[ -f $bench ] || { echo "FAIL: $bench is missing"; exit 1; }
+for file in $(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $design) rtl/models/*.sv; do
     for replacement in "${replacements[@]}"; do
         if [ "$(basename $replacement)" = "$(basename $file)" ]; then
             file=$replacement
@@ -43,7 +52,7 @@ sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $kit_seq >> $out/asap7_seq_lvt.v
 
 start=$(date +%s)
 iverilog -g2012 -gsupported-assertions -s four_state_tb -o $out/four_state.vvp \
-    tests/four_state/four_state_tb.sv "${sources[@]}" $out/asap7_seq_lvt.v > $out/build.log 2>&1 \
+    $bench "${sources[@]}" $out/asap7_seq_lvt.v > $out/build.log 2>&1 \
     || { tail -n 20 $out/build.log; echo "FAIL: Icarus could not build the testbench"; exit 1; }
 timeout 600 vvp -n $out/four_state.vvp > $out/run.log 2>&1 || true
 echo "run time $(( $(date +%s) - start )) s" >> $out/run.log
