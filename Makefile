@@ -89,8 +89,15 @@ check-placed: $(PLACE_ODB)
 	done
 
 # Checks of every landing, through global placement
-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage
+# Release 1.2's lock, design and bench run on the patched copy beside the base's.
+ci: patched
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff_ci/plane_setup_eco \
+	    > build/signoff_ci_eco.log 2>&1 & eco=$$!; \
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff_ci_eco.log; \
+	exit $$status
 	$(MAKE) place PLACE_TIMING_DRIVEN=0
 	$(MAKE) check-placed PLACE_TIMING_DRIVEN=0
 	$(MAKE) early PLACE_TIMING_DRIVEN=0

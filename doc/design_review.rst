@@ -382,3 +382,83 @@ specification, the run 10 record and the flow (rows E) gave these findings.
      - high
      - As D2.
      - As D2
+
+Release 1.2
+-----------
+
+The release 1.2 plan (a metal-only change of STATUS.busy and the revision) was read in one pass
+against the specification, the RTL, the testbench, the flow's spare-cell and ECO scripts and
+the sign-off help, working through the cases where following the plan would fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The crossbar's ``busy`` term that the plan taps does not exist in the netlist: it had
+       no load in release 1.1, so flat synthesis removed it. The plan also called it the
+       enable of the crossbar's FIFO clock gate, which is ``load_output``.
+     - high
+     - The term is built from the crossbar's 24 registers (per port ``entry_valid``,
+       ``queue_fill`` and ``credit_used``), one OR per port in the two spare groups beside
+       that port's registers. The registers stand between y = 41 and 75 um, not along the
+       whole bank column, so the longest new run is about 110 um and not 300.
+       The RTL comment about the FIFO clock is corrected in the patched copy.
+     - ``eco/release_1_2.eco``; run 16: spares and nets in the ECO report, setup and hold on
+       the new paths at SS and FF
+   * - F2
+     - The locked testbench cannot take the new checks, and two of its checks (the ID and
+       ``test_latency``'s busy) fail on the new RTL.
+     - high
+     - rtl/, tb/ and tests/ stay as release 1.1 has them. The RTL and test changes are
+       patches in ``eco/`` that ``make patched`` applies to a copy, and only the
+       expectations that the change moves are altered (the three ID reads in ``config``,
+       ``latency``'s busy, the four-state bench's ID).
+     - ``make eco-bench`` (twelve runs pass on the patched copy), ``make eco-bench-on-base``
+       (nine checks fail on release 1.1's RTL, each by its own message), ``signoff``'s bench
+       and gate-level runs on the patched copy (run 16)
+   * - F3
+     - Spare gates are ``dont_touch``, odb refuses to connect their pins, and ``make
+       spare-cells`` holds all 492 to their ties, so it fails once they are used.
+     - high
+     - ``flow/metal_eco.tcl`` clears ``dont_touch``, connects and sets it again. The check
+       takes the patch and holds used spares to its nets and unused inputs to their ties.
+     - ``make spare-cells`` on the patched database with the patch; ``make
+       eco-checks-damaged``, where one patched input on another net must fail (run 16)
+   * - F4
+     - Changing the RTL in place rebuilds a different base, to which a patch naming release
+       1.1's instances does not apply, and neither the manifest nor ``frozen`` holds.
+     - high
+     - The flow stays as release 1.1 has it. The ECO is a script on the rebuilt final
+       database, and ``signoff/plane_setup_eco.toml`` has ``[frozen]``, the copy's design
+       and synthesis, goals of 0 on cells added, removed, moved and resized, and the name
+       ``plane_setup`` under the same locked limits.
+     - ``make base-manifest`` (10 of 10 checksums of release 1.1's manifest) before the
+       patch, and ``frozen`` in the ECO's sign-off run (run 16)
+   * - F5
+     - STATUS.busy reads 0 for about 13 ``hclk`` cycles after a fabric reset in
+       mid-traffic, so a power manager could stop the clock with work inside.
+     - high
+     - The interface document defines busy only while STATUS.core_ready reads 1, which
+       needs no gates.
+     - ``test=fabric_reset`` of the patched bench: STATUS in the first cycle after the third
+       reset reads 0, and after the first copy core_ready, busy and two tags
+   * - F6
+     - A mutant that drops the crossbar term survives unless a check sees the crossbar hold
+       work with every tag FREE.
+     - medium
+     - ``test=busy`` holds the plane of a released tag at port 0 and the zero plane of an
+       illegal request at port 1 with every tag FREE, and reads busy.
+     - ``make eco-bench-or-terms``: each of the three dropped terms is caught
+   * - F7
+     - Release 1.1's ``[[rebuilt]]`` Liberty entries would fail on release 1.2's views,
+       since the read logic change can move the ``ahb_addr`` setup arcs by more than 0.5 ps.
+     - low
+     - They stay in the base configuration only. The ECO configuration gets its own
+       entries for ``release/1.2``.
+     - The release run of release 1.2

@@ -489,3 +489,58 @@ Changes after the freeze, each with its reason:
      - The crossbar's request gate output is named ``request_clk``, since a queue entry's
        gate output of the same name hid it
      - Lint warning on the hidden name (the logic is unchanged)
+
+Release 1.2
+-----------
+
+Release 1.2 changes two things through metal and via layers alone, on release 1.1's base
+layers. STATUS.busy also covers the crossbar and the tags, and the ID register reads
+0x50530002, whose low byte is the revision (interface document, Registers). A power manager
+that stops ``clk`` once the unit reads idle must not leave accepted requests, undelivered
+planes or announced tags inside it. In release 1.1 busy read 0 in those cases, and an
+interpolator could then wait for a plane that only a running clock would deliver.
+
+Every cell, its place and orientation, the fillers, decaps and taps, the tree, the chains,
+the ports, the pin order, the outline and the timing budgets stay as release 1.1 has them.
+So rtl/, tb/ and the flow stay as they are, and ``make`` rebuilds release 1.1's final
+database exactly. The RTL and test changes are patches in ``eco/`` that ``make patched``
+applies to a copy in ``build/patched``, which is synthesized on its own (``make
+eco-synth``). The ECO itself is ``eco/release_1_2.eco``, a list of nets and the pins that
+each joins, which ``flow/metal_eco.tcl`` applies to the rebuilt database with the spare cells
+of release 1.1. It has its own sign-off configuration, ``signoff/plane_setup_eco.toml``, with
+the same limits and a frozen table that holds the base layers.
+
+The RTL change is one line in the top. The snapshot register ``u_csr_ahb.snapshot_busy``
+takes ``core_busy | crossbar_busy | (tags_in_use != 0)`` on the core side, so all three terms
+come through one snapshot and the crossing is unchanged. The crossbar's ``busy`` had no load
+in release 1.1, and synthesis removed it, so the netlist has no such net. The ECO builds the
+term from the crossbar's own registers: per port ``entry_valid``, the two bits of
+``queue_fill`` and the three of ``credit_used``. These 24 flops stand east of the bank column
+between y = 41 and 75 um, and ``tags_in_use``, ``core_busy``'s inverter and the snapshot
+register stand together near (70, 20) um, so the longest new run is about 110 um.
+``scripts/netlist_cone.py`` prints the snapshot register's input cone in both synthesized
+netlists, and the only difference is the two new terms.
+
+The flops give their inverted outputs, so each port's six leaves go through two AO22 cells used
+as AND gates, two NAND2 and a NOR2 to the port's idle term, in two groups beside the port's
+flops, and an inverter turns it into the port's busy. Two NOR2 and a NAND2 join the four ports,
+the six tag bits take the same five-gate form near the register block, and a NOR2 and a NAND2
+there add ``core_busy`` and drive the snapshot register. That is 34 spare gates from 12 groups.
+The ID change uses 8 more from 3 groups on the south edge: word 0 is decoded from the address
+buffers and the read decode's own OR gates, and ANDed with the read transfer, which clears bit 0
+and sets bit 1 at the inputs of the AND cells that take ``hresetn``. No register is added,
+removed or renamed, so ``equiv`` and ``rtl`` can prove the patched netlist against the patched
+RTL.
+
+The new OR ends at one core-domain register with a full cycle, and the ID bits start at the
+AHB address, which has 1.0 ns of input budget. A timing miss would be repaired with spare
+buffers or routing only. A gate of release 1.1 whose output is no longer read stays where it
+is with its inputs.
+
+After a fabric reset, busy and core_ready both read 0 until the first copy from the core,
+about 13 ``hclk`` cycles later, so busy is defined only while core_ready reads 1. This needs
+no gates.
+
+The next base-layer release synthesizes the patched RTL from scratch. Release 1.1 placed no
+spare flop, so a later change that needs state cannot be made in metal. A base-layer release
+should add spare flops with D and clock on a tie, which keeps them off the tree.

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 set out [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
-set final_dir build/final
+set final_dir [expr {[info exists ::env(VIEWS_FINAL_DIR)] ? $::env(VIEWS_FINAL_DIR) : "build/final"}]
 file mkdir $out
 
 # Driving cells of the functional SDC

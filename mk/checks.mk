@@ -45,10 +45,11 @@ checks-netlist:
 	    echo "FAIL: $(CHECKS_CHAINS) is newer than $(CHECKS_DATABASE)"; exit 1; \
 	fi
 	mkdir -p $(dir $(CHECKS_NETLIST))
-	if [ ! $(CHECKS_NETLIST) -nt $(CHECKS_DATABASE) ]; then \
+	if [ ! $(CHECKS_NETLIST) -nt $(CHECKS_DATABASE) ] || [ "$$(cat $(CHECKS_NETLIST).source 2>/dev/null)" != $(CHECKS_DATABASE) ]; then \
 	    printf '%s\n' "read_db $(CHECKS_DATABASE)" \
 	        "write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $(CHECKS_NETLIST)" | \
 	        $(CHECKS_OPENROAD) /dev/stdin > $(dir $(CHECKS_NETLIST))write.log; \
+	    echo $(CHECKS_DATABASE) > $(CHECKS_NETLIST).source; \
 	fi
 
 # Cell models
@@ -68,8 +69,10 @@ $(CHECKS_CELLS):
 	rm $@.body
 
 # Four-state reset check
+# FOUR_STATE_ARGS=--design FILE checks the RTL that another design file lists.
+FOUR_STATE_ARGS ?=
 four-state:
-	$(CHECKS_TIME) scripts/four_state.sh
+	$(CHECKS_TIME) scripts/four_state.sh $(FOUR_STATE_ARGS)
 
 # The triangle record's valid without its reset must show X
 four-state-damaged:
@@ -145,11 +148,14 @@ scan-shift-damaged: checks-netlist $(CHECKS_CELLS)
 	done; \
 	exit $$status
 
-# Spare cells against the list the clock tree stage wrote
+# Spare cells against the list the clock tree stage wrote, and against a metal patch that uses some
+# of them (CHECKS_SPARE_PATCH)
+CHECKS_SPARE_PATCH ?=
 spare-cells:
 	test -f $(CHECKS_DATABASE) || { echo "FAIL: $(CHECKS_DATABASE) is missing"; exit 1; }
 	mkdir -p $(CHECKS_DIR)
 	CHECK_INPUT=$(CHECKS_DATABASE) SPARE_LIST=$(CHECKS_SPARES) SPARE_PLACES=$(CHECKS_DIR)/spare_places.txt \
+	    SPARE_PATCH=$(CHECKS_SPARE_PATCH) \
 	    $(CHECKS_OPENROAD) scripts/check_spares.tcl \
 	    | grep -v "^\[" | tee $(CHECKS_DIR)/spare_cells.log
 	grep -q "^PASS" $(CHECKS_DIR)/spare_cells.log
@@ -169,10 +175,14 @@ spare-cells-damaged:
 	grep -q "^MISSING $$spare " $(CHECKS_DAMAGED)/spare_cells.log && grep -q "^FAIL" $(CHECKS_DAMAGED)/spare_cells.log
 
 # Clock arrivals per clock and gated group, tree buffers and hold cells, after the tree and at the end
+# CLOCK_REPORT_FINAL names another final database, such as the metal ECO's.
+CLOCK_REPORT_FINAL ?= build/final/plane_setup.odb
 .PHONY: clock-report
 clock-report:
 	for stage in cts final; do \
-	    CLOCK_REPORT_DATABASE=build/$$stage/plane_setup.odb CLOCK_REPORT_FILE=$(CHECKS_DIR)/clock_$$stage.txt \
+	    database=build/cts/plane_setup.odb; \
+	    if [ $$stage = final ]; then database=$(CLOCK_REPORT_FINAL); fi; \
+	    CLOCK_REPORT_DATABASE=$$database CLOCK_REPORT_FILE=$(CHECKS_DIR)/clock_$$stage.txt \
 	        $(CHECKS_OPENROAD) scripts/clock_report.tcl > $(CHECKS_DIR)/clock_$$stage.log 2>&1 \
 	        || { grep -v STA-1212 $(CHECKS_DIR)/clock_$$stage.log | tail -n 5; exit 1; }; \
 	    cat $(CHECKS_DIR)/clock_$$stage.txt; \

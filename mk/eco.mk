@@ -128,3 +128,11 @@ ECO_SIGNOFF_CONFIG := signoff/plane_setup_eco.toml
 ECO_SIGNOFF_OUT := build/signoff/plane_setup_eco
 eco-signoff: patched eco-synth eco-views
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
+
+# What the snapshot register and the two read-data bits read in the synthesized netlists of
+# release 1.1's RTL and of the patched copy
+.PHONY: eco-cones
+eco-cones: synth eco-synth
+	$(PYTHON) scripts/netlist_cone.py --compare $(NETLIST) $(ECO_NETLIST) 'u_csr_ahb.snapshot_busy_reg/D' \
+	    'u_csr_ahb.ahb_rdata[0]_reg/D' 'u_csr_ahb.ahb_rdata[1]_reg/D' > eco/netlist_cones.txt
+	cat eco/netlist_cones.txt

@@ -4,20 +4,25 @@ VIEW_MODES := func shift
 
 .PHONY: views
 
+# Views in $(1) of the final database, DEF and SPEF in $(2), with the GDS $(3)
 # One session for each corner, because a timing model written with several corners loaded
 # takes the slow clock-to-output for every corner
-views: $(FINAL_ODB) $(GDS) flow/views.tcl
-	mkdir -p $(VIEWS_DIR)
+define write_views
+	mkdir -p $(1)
 	for corner in $(VIEW_CORNERS); do \
-	    VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(BACKEND_OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
-	        || { tail -n 20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	    VIEWS_DIR=$(1) VIEWS_FINAL_DIR=$(2) VIEW_CORNER=$$corner $(BACKEND_OPENROAD) flow/views.tcl > $(1)/views_$$corner.log 2>&1 \
+	        || { tail -n 20 $(1)/views_$$corner.log; exit 1; }; \
 	done
 	for mode in $(VIEW_MODES); do \
-	    VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$$mode $(BACKEND_OPENROAD) flow/views.tcl > $(VIEWS_DIR)/views_$$mode.log 2>&1 \
-	        || { tail -n 20 $(VIEWS_DIR)/views_$$mode.log; exit 1; }; \
+	    VIEWS_DIR=$(1) VIEWS_FINAL_DIR=$(2) VIEW_MODE=$$mode $(BACKEND_OPENROAD) flow/views.tcl > $(1)/views_$$mode.log 2>&1 \
+	        || { tail -n 20 $(1)/views_$$mode.log; exit 1; }; \
 	done
-	cp $(GDS) $(VIEWS_DIR)/plane_setup.gds
-	ls -l $(VIEWS_DIR)
+	cp $(3) $(1)/plane_setup.gds
+	ls -l $(1)
+endef
+
+views: $(FINAL_ODB) $(GDS) flow/views.tcl
+	$(call write_views,$(VIEWS_DIR),$(FINAL_DIR),$(GDS))
 
 # Checks of the views against the final database
 VIEWS_CHECKS := $(CHECKS_DIR)/views

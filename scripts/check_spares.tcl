@@ -49,11 +49,64 @@ if {$gates_listed == 0} {
     exit 1
 }
 
+# Patch
+# A metal-only change joins some spares into the design. Each pin that the patch names must be on
+# the patch's net, and every other input stays on a tie.
+set patch_nets {}
+set patched_spares {}
+if {[info exists ::env(SPARE_PATCH)] && $::env(SPARE_PATCH) ne ""} {
+    if {![file exists $::env(SPARE_PATCH)]} {
+        puts "FAIL spare cells: patch $::env(SPARE_PATCH) is missing"
+        exit 1
+    }
+    set number 0
+    set channel [open $::env(SPARE_PATCH) r]
+    foreach line [split [read $channel] "\n"] {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set words [regexp -all -inline {\S+} $line]
+        if {[lindex $words 0] ne "net" || [llength $words] < 3} {
+            lappend problems "UNPARSED $::env(SPARE_PATCH):$number: $line"
+            continue
+        }
+        foreach pin [lrange $words 2 end] {
+            dict set patch_nets $pin [lindex $words 1]
+            set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+            if {[string match spare_* $inst_name]} { dict set patched_spares $inst_name 1 }
+        }
+    }
+    close $channel
+    if {![dict size $patched_spares]} {
+        lappend problems "EMPTY $::env(SPARE_PATCH) uses no spare"
+    }
+    dict for {name used} $patched_spares {
+        if {![dict exists $listed_names $name]} {
+            lappend problems "UNLISTED $name is used by the patch but is not a listed spare"
+        }
+    }
+}
+
 if {[catch {read_db $design} message]} {
     puts "FAIL spare cells: $design does not load: $message"
     exit 1
 }
 set block [ord::get_db_block]
+
+# Nets named by their drivers ('=INSTANCE/PIN') are read in this database
+dict for {pin wanted} $patch_nets {
+    if {[string index $wanted 0] ne "="} continue
+    set driver [string range $wanted 1 end]
+    set slash [string last / $driver]
+    set inst [$block findInst [string range $driver 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $driver [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        lappend problems "DRIVER $driver, named by the patch, is not in $design"
+        dict set patch_nets $pin "?"
+        continue
+    }
+    dict set patch_nets $pin [[$iterm getNet] getName]
+}
 
 # Presence, master, ties and dont_touch
 set present 0
@@ -77,9 +130,23 @@ foreach entry $expected {
     if {[regexp {^TIE(HI|LO)} $master]} continue
 
     foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} continue
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
         set pin $name/[[$iterm getMTerm] getName]
         set net [$iterm getNet]
+        if {[dict exists $patch_nets $pin]} {
+            set wanted [dict get $patch_nets $pin]
+            if {$net eq "NULL" || [$net getName] ne $wanted} {
+                set found [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+                lappend problems "WRONG $pin is on $found, the patch puts it on $wanted"
+            }
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && [dict exists $patched_spares $name]} {
+                lappend problems "EXTRA $pin drives [$net getName], which the patch does not name"
+            }
+            continue
+        }
         if {$net eq "NULL"} {
             lappend problems "OPEN $pin"
             continue
@@ -119,7 +186,8 @@ foreach problem $problems {
 }
 set total [llength $expected]
 if {[llength $problems] == 0} {
-    puts "PASS spare cells: $total of $total present, gate inputs tied, dont_touch set, in $design"
+    set used [expr {[dict size $patched_spares] ? ", [dict size $patched_spares] used as the patch joins them" : ""}]
+    puts "PASS spare cells: $total of $total present, unused gate inputs tied$used, dont_touch set, in $design"
 } else {
     set failures [expr {[llength $problems] == 1 ? "1 failure" : "[llength $problems] failures"}]
     puts "FAIL spare cells: $present of $total present, $failures, in $design"
