@@ -60,7 +60,7 @@ def routing(layout, top, index):
     iterator.unselect_all_cells()
     iterator.select_cells("VIA*")
     iterator.select_cells("via*")
-    iterator.select_cell(top.cell_index())
+    iterator.select_cells([top.cell_index()])
     return db.Region(iterator)
 
 
