@@ -12,11 +12,11 @@ gds = "build/metal_eco_gds/plane_setup.gds"
 
 # Base layers
 # Everything but the wires and vias of M1 to M7 stays as release 1.1's final database has it,
-# rebuilt by the unchanged flow.
+# rebuilt by the unchanged flow. The change is made on those layers, so no layer is listed
+# under 'layers', which would hold its wires unchanged.
 [frozen]
 start = "build/final/plane_setup.odb"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
 reason = "release 1.2 changes STATUS.busy and the revision through spare gates and metal alone"
 
 [[goal]]
