@@ -93,9 +93,12 @@ $(METAL_ECO_GDS): $(METAL_ECO_ODB) $(GDS) flow/gds.py scripts/mask_list.py
 	    || { rm -f $@; cat $(@D)/mask_list.txt; tail -n 20 $(@D)/mask_list.log; exit 1; }
 	tail -n 3 $(@D)/mask_list.txt
 
-eco-views: $(METAL_ECO_GDS) flow/views.tcl
+# The abstract must equal release 1.1's to the byte.
+eco-views: $(METAL_ECO_VIEWS)/plane_setup.gds
+$(METAL_ECO_VIEWS)/plane_setup.gds: $(METAL_ECO_GDS) flow/views.tcl
 	$(call write_views,$(METAL_ECO_VIEWS),$(METAL_ECO_DIR),$(METAL_ECO_GDS))
-	cmp release/1.1/plane_setup.lef $(METAL_ECO_VIEWS)/plane_setup.lef && echo "abstract equal to release 1.1's"
+	cmp release/1.1/plane_setup.lef $(METAL_ECO_VIEWS)/plane_setup.lef || { rm -f $@; exit 1; }
+	echo "abstract equal to release 1.1's"
 
 # The project's checks, the clock report and the views' checks on the patched database
 ECO_CHECKS_ARGS = CHECKS_DATABASE=$(METAL_ECO_ODB) CHECKS_SPARE_PATCH=$(METAL_ECO_PATCH) \
