@@ -8,11 +8,24 @@ instances (standard cells, macros, fill) are compared by name, place and orienta
 their layouts by content, since a change in either would change every layer that they draw.
 """
 
+import os
+import re
 import sys
 
 import klayout.db as db
 
 TOP = "plane_setup"
+
+
+def layer_names():
+    """Layer names by GDS layer and datatype, from the kit's KLayout technology."""
+    path = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "KLayout", "asap7.lyt")
+    if not os.path.isfile(path):
+        sys.exit(f"FAIL mask_list: {path} is missing")
+    names = {}
+    for name, layer, datatype in re.findall(r"'([\w.]+) : (\d+)/(\d+)'", open(path).read()):
+        names[(int(layer), int(datatype))] = name
+    return names
 
 
 def load(path):
@@ -78,8 +91,10 @@ def main():
             info = layout.get_info(index)
             layers.add((info.layer, info.datatype))
 
+    names = layer_names()
     changed = []
     for layer, datatype in sorted(layers):
+        label = f"{layer}/{datatype}" + (f" {names[(layer, datatype)]}" if (layer, datatype) in names else "")
         regions = []
         for layout, top in ((before, before_top), (after, after_top)):
             index = layout.find_layer(layer, datatype)
@@ -89,9 +104,9 @@ def main():
         area = xor.area() * before.dbu * before.dbu
         shapes = [region.count() for region in regions]
         state = "changed" if not xor.is_empty() else "equal"
-        print(f"layer {layer}/{datatype}: {state}, {shapes[0]} and {shapes[1]} shapes, XOR {area:.4f} um2")
+        print(f"layer {label}: {state}, {shapes[0]} and {shapes[1]} shapes, XOR {area:.4f} um2")
         if state == "changed":
-            changed.append(f"{layer}/{datatype}")
+            changed.append(label)
     print(f"cell instances: {'equal' if cells_equal else 'changed'}")
     print(f"cell layouts: {'equal' if contents_equal else 'changed'}")
     if not cells_equal or not contents_equal:
