@@ -58,6 +58,11 @@ set channel [open $patch_file r]
 set patch_lines [split [read $channel] "\n"]
 close $channel
 
+# The global router follows the edits from here on. A net made before this point would get no
+# guides, and the detailed router would then leave it without wires (the first trial of run 16:
+# all 42 new nets open).
+global_route -start_incremental
+
 # Nets named by their drivers, resolved before any pin moves
 set driven_nets {}
 foreach line $patch_lines {
@@ -142,7 +147,6 @@ foreach name $touched_nets {
 # Reroute
 # The touched nets lose their wires. The rest keep theirs, although the detailed router may move a
 # neighbour's wire to clear a marker, which the rerouted-net list of make metal-eco shows.
-global_route -start_incremental
 set unrouted 0
 foreach name $touched_nets {
     set net [$block findNet $name]
@@ -164,6 +168,18 @@ if {[file exists $out/drc.rpt]} {
         if {[string match "violation type:*" $line]} { incr markers }
     }
     close $channel
+}
+
+# Every signal net with a driver and a load must have wires
+set unrouted_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        lappend unrouted_nets [$net getName]
+    }
+}
+if {[llength $unrouted_nets]} {
+    error "[llength $unrouted_nets] nets have no wires after the detailed route, among them [lrange $unrouted_nets 0 4]"
 }
 
 # Placement against the start
