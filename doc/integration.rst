@@ -291,6 +291,36 @@ TIELOx1      82      the group's tie-off; an input freed for a change is cut
                      from it
 ===========  ======  ========================================================
 
+Release 1.2 (a metal-only change)
+---------------------------------
+
+Release 1.2 changes two registers' contents through metal and via layers alone, with every
+cell, the tree, the pins and the outline of release 1.1 (interface document, Registers):
+
+=============  ==========================  ====================================================
+Register       Release 1.0 and 1.1         Release 1.2
+=============  ==========================  ====================================================
+ID             0x50530001                  0x50530002; bits 7 to 0 are the revision, 0x01 for
+                                           the base layers of 1.0 and 1.1, 0x02 for this metal
+                                           revision
+STATUS.busy    staging, triangle-constant  also the crossbar's queue entries, credits in use
+               unit, lanes, record queue   and output entries, and any tag out of FREE; defined
+                                           while STATUS.core_ready reads 1
+=============  ==========================  ====================================================
+
+A power manager that stops ``clk`` when the unit reads idle should wait for busy low with
+core_ready high. Software can tell the metal revision from the base layers by ID[7:0].
+
+The change uses 42 spare gates from 15 groups (groups 0 to 2, 6 to 9, 12 to 14, 19, 20, 24, 25
+and 30), and 450 spares stay on their ties. Run 16 changed 11 of the GDS layers against release
+1.1's: M1 to M6 and V1 to V5, with V6 and M7 unchanged, and 104 nets, 96 of them joined or cut
+by the patch and 8 moved by the router beside them. ``make eco-release`` writes these lists, the
+spares used and the spares left into the release folder. The abstract is equal to release 1.1's
+to the byte, so a top level's floorplan and pin planning carry over. Timing: the new busy paths
+have +263.5 ps of setup at SS and +76.5 ps of hold at FF, and the block's worst slacks are those
+of release 1.1 (run 16). These are run 16's figures, a rebuild of release 1.1 with the ECO on
+it, and release 1.2's own release build has not been made yet.
+
 Timing budgets
 --------------
 

@@ -22,6 +22,7 @@ Run  Commit    Stage reached        WNS     TNS        Hold    Overflow  DRC    
 13   9e5899a   ECO on run 12, GDS   +26.0   0          +7.5    0         0      37,036      `13_clock_slew_eco.rst`
 14   8e5bf5e   release 1.1, PASS    +26.0   0          +7.5    0         0      37,036      `14_release_1_1.rst`
 15   8e5bf5e*  ECO, hold margin 4   +16.5   0          +3.6    0         0      37,036      `15_route_hold_margin_trial.rst`
+16   fdc78ea   metal ECO, signoff   +26.0   0          +8.9    0         0      37,036      `16_release_1_2_metal_eco.rst`
 ===  ========  ===================  ======  =========  ======  ========  =====  ==========  ===================================
 
 Run 1 is timed with fanout buffered and no wires. Runs 2 and 3 use ideal clocks and
@@ -47,3 +48,9 @@ a clean checkout, whose whole ``signoff`` run ended in SIGNOFF PASS with the sam
 
 Run 15 is ``8e5bf5e`` with the route stage's hold margin at 4 ps in place of 12 (the star), on
 run 12's tree database, through the ECO stage only; its figures are the ECO stage's own report.
+
+Run 16 is release 1.2's metal ECO (``fdc78ea``) on a clean rebuild of release 1.1 (``635fc2e``)
+on a new machine, whose ten views equal release 1.1's manifest. Its figures are its whole
+``signoff`` run's: 30 checks passed and ``rtl`` failed, so SIGNOFF FAIL; DRC is the count beyond
+the stock classes.
+

@@ -15,6 +15,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
+Release 1.1 is **signed off**, and release 1.2 is **not signed off** yet: its metal ECO was
+run on a clean rebuild of release 1.1 (run 16), where its whole `signoff` run passed 30 checks
+and failed `rtl` only, and it has not yet been built by one `make signoff` from a clean checkout
+or released (Release 1.2 below).
+
 Release 1.1 is **signed off**. Run 14 built commit `8e5bf5e` from a clean checkout and an
 empty build folder by one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (10,592 s). Its
 whole `signoff` run in both modes at every corner ended in **SIGNOFF PASS** (28 checks
@@ -82,6 +87,10 @@ after each stage under `build/`, which should be a link to a scratch folder.
 | `make release` | release/1.1: the abstract, timing models, mode SDCs and spare-cell places from build, with a manifest of every view's checksum (needs a clean checkout; `SECOND_VIEWS=DIR` compares a second build's views) |
 | `make spare-cells`, `make spare-cells-damaged` | every spare cell that the tree stage listed is still in the final database, tied and `dont_touch` (also in `make checks`); a copy with one removed must fail |
 | `tests/repro/mirroring_threads.sh` | the tree stage's repair, legalization and `optimize_mirroring` twice from one tree database at eight threads, with the number of distinct results after each step |
+| `make patched`, `make eco-synth`, `make eco-cones` | release 1.2's patched copy of rtl/, tb/ and tests, its synthesis, and what the changed registers read in both netlists |
+| `make eco-bench`, `eco-bench-on-base`, `eco-bench-or-terms` | the patched bench on the patched copy; its new and changed checks on release 1.1's RTL, each of which must fail; the three dropped terms of the new OR, each of which must be caught |
+| `make base-manifest`, `make metal-eco`, `make eco-gds`, `make eco-views`, `make eco-release` | the rebuilt base against release 1.1's manifest; the metal ECO with its rerouted-net list; the patched GDS and mask list; the patched views; release/1.2 |
+| `make eco-checks`, `eco-checks-damaged`, `eco-clock-report`, `eco-check-views` | the project's checks, the spare check on a wrong connection, the clock report and the views' checks on the patched database |
 | `make ci` | the checks of every landing |
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs
@@ -223,10 +232,56 @@ on this machine is therefore zero, and release 1.1's margins (+26.0 ps of setup 
 of hold at FF, 17.75 ps of port skew inside the limit) stand above it; a build on another
 machine or at another thread count was not made.
 
+## Release 1.2
+
+Release 1.2 is a metal-only change on release 1.1's base layers (doc/plan.rst, Release 1.2).
+STATUS.busy also covers work held in the crossbar and every tag out of FREE, so that busy low
+with core_ready high means that `clk` can stop with no work inside, and ID reads 0x50530002,
+whose low byte is the revision (doc/interface.rst, Registers). rtl/, tb/ and the flow stay as
+release 1.1 has them. The RTL and test changes are patches in `eco/` that `make patched`
+applies to a copy, `eco/release_1_2.eco` joins 42 spare gates into the rebuilt final database
+(`flow/metal_eco.tcl`), and `signoff/plane_setup_eco.toml` judges the result under the same
+locked limits. The figures below are run 16's
+([runs/16_release_1_2_metal_eco.rst](runs/16_release_1_2_metal_eco.rst)): release 1.1 rebuilt
+by `make views THREADS=8` from a clean checkout of `635fc2e`, then the ECO targets of
+`fdc78ea` on that build.
+
+| Item | Release 1.2, run 16 | Target | State |
+|---|---|---|---|
+| New and changed checks | 9 fail on release 1.1's RTL by their own messages and pass on the patched copy (`make eco-bench-on-base`, `make eco-bench`); 2 new checks cannot fail on release 1.1 (STATUS in the first cycle after `hresetn`, busy with a triangle head in staging); gate-level runs 24 of 24 | fail on 1.1, pass on 1.2 in RTL and gate-level runs | met but for the two checks that release 1.1 passes too |
+| Base before the patch | 10 of 10 checksums equal to release 1.1's manifest | 10 of 10 | met |
+| `frozen` | passes; cells added, removed, moved, resized 0; 104 nets rerouted | applicable, 0 cells | met |
+| `equiv` / `rtl` against the patched RTL | `equiv` passes (20,597 of 20,597 registers); `rtl` errors: 75 points left to random runs that never move them | pass | `equiv` met, `rtl` missed |
+| `signoff`, ECO configuration | SIGNOFF FAIL on `rtl` alone; 30 checks passed, `record` 23 of 23 within 2% of run 14 | SIGNOFF PASS, figures within 2% | missed |
+| LEF | equal to release 1.1's to the byte | equal | met |
+| Spares used, nets rerouted, masks | 42 spares (34 for busy from 12 groups, 8 for the ID from 3), 450 left; 104 nets (96 of the patch, 8 beside it); 11 masks: M1 to M6 and V1 to V5, with V6 and M7 unchanged | counted and listed | met |
+
+The new busy paths have +263.5 ps of setup at SS (from `u_plane_crossbar.entry_valid[3]` through
+eight spare gates) and +76.5 ps of hold at FF, and the ID path +608.8 ps on `hclk`; sign-off
+reads +26.0 ps of setup at SS and +8.9 ps of hold at FF for the whole block, as before. The
+longest new run is about 110 um, since the crossbar's registers stand between y = 41 and 75 um
+and not along the whole bank column. The three faults that drop a term of the new OR are each
+caught by the patched bench inside `signoff`.
+
+What remains for the release: one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean
+checkout (about four hours), then `make eco-release` and the `[[rebuilt]]` entries for
+`release/1.2` in the ECO configuration, and `signoff run --release`, and the `rtl` miss above.
+`make signoff` now builds release 1.2 and `make signoff-base` release 1.1's own run.
+
 ## Open
 
 [signoff/pending](signoff/pending) holds release 1.1's three missed targets as the project's own
-rows, each with its figure; no row covers a `signoff` check. Known weaknesses:
+rows, each with its figure, and release 1.2's `rtl` miss. Known weaknesses:
+
+- Release 1.2 is not signed off: its `rtl` check errors because 75 compare points of the
+  triangle-constant unit's FMA are neither proved nor moved by the random runs, while release
+  1.1's configuration passes on the same machine with 168 points left; the cause was not traced
+  (run 16). Its one-step clean build and release are not made yet.
+- The patched testbench has two new checks that release 1.1's RTL passes as well (the first
+  STATUS read after `hresetn`, which both releases clear, and busy with a triangle head in
+  staging, which catches the loss of the older terms).
+- The pending row `plane_setup:rtl:run` covers the base configuration
+  too, where `rtl` passes, so a base run will ask for the row to be narrowed.
 
 - Release 1.1 misses three of its own targets (Release 1.1 above): the `clk` register spread
   after the tree, 138.5 ps against 100 (94.5 ps at the end meets it); the gated groups' means,
@@ -249,8 +304,9 @@ rows, each with its figure; no row covers a `signoff` check. Known weaknesses:
   placement stage, at one. The cause inside the tool was not traced; the flow leaves the step
   out. `write_sdc`'s order of the per-cell derates varied between sessions too, which
   `tests/repro/write_sdc_order.sh` did not reproduce in eight runs; the flow sorts those lines.
-- DRC: LIG.LISD.S.7, one of the stock classes, has 88 markers in run 14 where run 10 had none;
-  `signoff` does not judge the stock classes, and the markers' places were not read.
+- DRC: LIG.LISD.S.7, one of the stock classes, has 88 markers in run 14 where run 10 had none.
+  Run 16 located all of them inside TIELOx1 cells of the spare groups, four to a cell at fixed
+  places, so the kit's TIELOx1 layout breaks the rule by itself.
 - CI takes about the 20 minutes that it aims at, and more on a busy machine (rehearsals on a
   clean clone with an empty HOME: 21 min 52 s at `225bffa` on an idle machine, 27 min 12 s at
   `de9cdad` on a busy one, 19 min 19 s at `b32a7aa` beside one build, and 18 min 35 s at the
