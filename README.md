@@ -94,7 +94,8 @@ after each stage under `build/`, which should be a link to a scratch folder.
 | `make ci` | the checks of every landing |
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs
-`signoff run signoff/plane_setup.toml --only lock,design,bench,mutants,coverage`, the flow
+`signoff run signoff/plane_setup.toml --only lock,design,bench,mutants,coverage` beside
+`make patched` and `signoff run signoff/plane_setup_eco.toml --only lock,design,bench`, the flow
 through placement, the placed-design checks (unconstrained endpoints, constraints that match
 nothing, macros, supplies), `signoff run --early` on the placed database and the floorplan and
 scan check, also on two damaged copies that it must reject. CI places without the timing-driven
@@ -102,7 +103,8 @@ passes (`PLACE_TIMING_DRIVEN=0`), which take 17 of the placement's 22 minutes an
 that its checks read. Even so CI takes about 20 minutes, the aim (rehearsals on a clean clone
 with an empty HOME: 21 min 52 s at commit `225bffa` on an idle machine, 27 min 12 s at `de9cdad`
 while the machine was finishing run 12's sign-off, 19 min 19 s at `b32a7aa` beside one
-eight-thread build, and 18 min 35 s at the release commit `f0e4b53` beside the release run).
+eight-thread build, 18 min 35 s at the release commit `f0e4b53` beside the release run, and 17 min 39 s at
+`a57af3f` with release 1.2's lock, design and bench run beside the base's, on a new machine).
 
 `LANES` (3 to 5) overrides the lane count and `THREADS` the thread count of every tool, for
 example `make synth LANES=4 THREADS=4`.
