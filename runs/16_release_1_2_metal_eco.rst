@@ -64,8 +64,8 @@ that run passed, ``equiv``, ``gatesim``, ``mutants`` and ``frozen`` among them.
 Second pass
 -----------
 
-``make metal-eco THREADS=8`` at ``fdc78ea`` on the rebuilt final database: 839 s in the first
-pass and about the same in the second, 18.1 GB, of which the detailed route took 718 s.
+``make metal-eco THREADS=8`` at ``fdc78ea`` on the rebuilt final database: 880 s (839 s in the
+first pass), 18.0 GB, of which the detailed route took 718 s.
 
 .. code-block:: text
 

@@ -6,18 +6,11 @@ usage: compare_manifest.py MANIFEST.rst VIEWS_DIR
 Passes only when every file that the manifest lists is in VIEWS_DIR with the same checksum.
 """
 
-import hashlib
 import os
 import re
 import sys
 
-
-def digest(path):
-    hasher = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            hasher.update(block)
-    return hasher.hexdigest()
+from release_manifest import digest
 
 
 def main():
