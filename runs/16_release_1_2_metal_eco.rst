@@ -134,8 +134,31 @@ them moved. The triangle-constant unit runs only on a complete, legal triangle f
 stream, which random inputs hardly ever give, and why the proof on the patched netlist closes
 the lanes' points and the base's does not was not traced. ``equiv`` proves all 20,597
 registers of the patched netlist against the synthesis of the patched RTL, and the gate-level
-runs pass, but the RTL comparison of release 1.2 is not signed off. It stands in
+runs pass, but the RTL comparison of release 1.2 is not signed off. It stood in
 ``signoff/pending``.
+
+After run 16, three ``--only rtl`` runs on this run's database (same machine, three threads
+each, about 830 s each) tried the ``[[retimed]]`` list of the ECO configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``[[retimed]]`` registers
+     - ``rtl``
+   * - all four FMAs' ``stage2_product_sum`` (run 16)
+     - error: 75 points of the triangle-constant FMA left, none moved
+   * - the lanes' three, and only the triangle-constant FMA's bits 50 to 72 and 74
+     - 7 of 7 items pass; 168 of 63,400 points rest on the random runs
+   * - the lanes' three alone
+     - 7 of 7 items pass; 168 of 63,400 points rest on the random runs, 59 of them never
+       changed (the lanes' low ``stage3_magnitude`` bits), the rest moved
+
+Without the listing, the check pairs the triangle-constant FMA's merged bits in this netlist
+by itself and proves its points, and the lanes' points go to the random runs again, as on the
+base. That FMA's clock runs only while an operation is in its write stages, which random
+inputs did not reach, so its points cannot rest on random runs. The ECO configuration now
+lists the lanes' three FMAs alone (the third row, run again with the committed configuration:
+PASS), and the pending row is gone. Release 1.1's configuration keeps its four entries.
 
 DRC and the LIG.LISD.S.7 markers
 --------------------------------

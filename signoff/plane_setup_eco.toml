@@ -127,10 +127,15 @@ stage = "layout"
 reason = "the scan chains are stitched after synthesis and drive scan_out, which the RTL ties low"
 
 # Merged product bits
+# Only the lanes' FMAs are listed here. In the metal ECO's netlist the rtl check pairs the
+# triangle-constant FMA's merged bits by itself, as it does for lanes 0 and 2 in release 1.1's.
+# Listed as well, that FMA's 75 stage3_magnitude points were left to the random runs (run 16),
+# which never moved them, so the check ended in an error: that FMA's clock runs only while an
+# operation is in its write stages, which the random inputs did not reach.
 [[retimed]]
 registers = ["gen_lane[0].u_setup_lane.u_fma.stage2_product_sum", "gen_lane[1].u_setup_lane.u_fma.stage2_product_sum",
-             "gen_lane[2].u_setup_lane.u_fma.stage2_product_sum", "u_triangle_constants.u_fma.stage2_product_sum"]
-reason = "synthesis keeps 51 of the 75 stage-2 carry-save sum bits in every FMA (bits 50 to 72 and 74, the sign-extension part, have no flop of their own in the netlist), and the rtl check pairs the remaining bits with a different FMA copy from run to run"
+             "gen_lane[2].u_setup_lane.u_fma.stage2_product_sum"]
+reason = "synthesis keeps 51 of the 75 stage-2 carry-save sum bits in every FMA (bits 50 to 72 and 74, the sign-extension part, have no flop of their own in the netlist), and the rtl check pairs the remaining bits of the lanes' copies with a different FMA copy from run to run"
 
 # Structure
 [[allow]]

@@ -253,7 +253,7 @@ by `make views THREADS=8` from a clean checkout of `635fc2e`, then the ECO targe
 | New and changed checks | 9 fail on release 1.1's RTL by their own messages and pass on the patched copy (`make eco-bench-on-base`, `make eco-bench`); 2 new checks cannot fail on release 1.1 (STATUS in the first cycle after `hresetn`, busy with a triangle head in staging); gate-level runs 24 of 24 | fail on 1.1, pass on 1.2 in RTL and gate-level runs | met but for the two checks that release 1.1 passes too |
 | Base before the patch | 10 of 10 checksums equal to release 1.1's manifest | 10 of 10 | met |
 | `frozen` | passes; cells added, removed, moved, resized 0; 104 nets rerouted | applicable, 0 cells | met |
-| `equiv` / `rtl` against the patched RTL | `equiv` passes (20,597 of 20,597 registers); `rtl` errors: 75 points left to random runs that never move them | pass | `equiv` met, `rtl` missed |
+| `equiv` / `rtl` against the patched RTL | `equiv` passes (20,597 of 20,597 registers); `rtl` errored in run 16 (75 points of the triangle-constant FMA left to random runs that never move them) and passes on run 16's database with that FMA off `[[retimed]]` (168 of 63,400 points on random runs) | pass | `equiv` met, `rtl` met in an `--only rtl` run |
 | `signoff`, ECO configuration | SIGNOFF FAIL on `rtl` alone; 30 checks passed, `record` 23 of 23 within 2% of run 14 | SIGNOFF PASS, figures within 2% | missed |
 | LEF | equal to release 1.1's to the byte | equal | met |
 | Spares used, nets rerouted, masks | 42 spares (34 for busy from 12 groups, 8 for the ID from 3), 450 left; 104 nets (96 of the patch, 8 beside it); 11 masks: M1 to M6 and V1 to V5, with V6 and M7 unchanged | counted and listed | met |
@@ -267,24 +267,23 @@ caught by the patched bench inside `signoff`.
 
 What remains for the release: one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean
 checkout (about four hours), then `make eco-release` and the `[[rebuilt]]` entries for
-`release/1.2` in the ECO configuration, and `signoff run --release`, and the `rtl` miss above.
+`release/1.2` in the ECO configuration, and `signoff run --release`. The `rtl` error of run 16
+came from listing the triangle-constant FMA under `[[retimed]]`: without it the check pairs
+that FMA's merged bits in the patched netlist and proves them (run 16's record, after the
+run).
 `make signoff` now builds release 1.2 and `make signoff-base` release 1.1's own run.
 
 ## Open
 
 [signoff/pending](signoff/pending) holds release 1.1's three missed targets as the project's own
-rows, each with its figure, and release 1.2's `rtl` miss. Known weaknesses:
+rows, each with its figure. Known weaknesses:
 
-- Release 1.2 is not signed off: its `rtl` check errors because 75 compare points of the
-  triangle-constant unit's FMA are neither proved nor moved by the random runs, while release
-  1.1's configuration passes on the same machine with 168 points left; the cause was not traced
-  (run 16). Its one-step clean build and release are not made yet.
+- Release 1.2 is not signed off: its one-step clean build and release are not made yet. Its
+  `rtl` check passes in an `--only rtl` run on run 16's database since the triangle-constant
+  FMA left `[[retimed]]`; a whole run with that configuration has not ended yet.
 - The patched testbench has two new checks that release 1.1's RTL passes as well (the first
   STATUS read after `hresetn`, which both releases clear, and busy with a triangle head in
   staging, which catches the loss of the older terms).
-- The pending row `plane_setup:rtl:run` covers the base configuration
-  too, where `rtl` passes, so a base run will ask for the row to be narrowed.
-
 - Release 1.1 misses three of its own targets (Release 1.1 above): the `clk` register spread
   after the tree, 138.5 ps against 100 (94.5 ps at the end meets it); the gated groups' means,
   87.9 ps apart against 60; and the hold buffers and HB cells, 2.2% of the standard cells
