@@ -160,6 +160,12 @@ inputs did not reach, so its points cannot rest on random runs. The ECO configur
 lists the lanes' three FMAs alone (the third row, run again with the committed configuration:
 PASS), and the pending row is gone. Release 1.1's configuration keeps its four entries.
 
+A whole ``signoff run signoff/plane_setup_eco.toml -j 6`` of ``098e473`` on this run's database
+(2,263 s, without ``--record``) then ended in **SIGNOFF PASS**: 31 checks passed, antenna,
+rebuilt and levels not applicable, ``record`` 23 of 23 within 2% of run 14's, and every figure
+as in the first run (setup at SS +26.0 ps, hold at FF +8.9 ps, power 70.016 mW, wire 754,530
+um). This is run 16's database, not yet the one-step clean build that the release needs.
+
 DRC and the LIG.LISD.S.7 markers
 --------------------------------
 
