@@ -67,7 +67,7 @@ $(GDS): $(FINAL_ODB) flow/gds.py
 # the views' checks; outside CI. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/plane_setup
 SIGNOFF_FLAGS ?=
-signoff: base-manifest eco-synth eco-views
+signoff: base-manifest eco-synth eco-views eco-gds
 	status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > build/signoff.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
