@@ -147,8 +147,8 @@ eco-cones: synth eco-synth
 # Release folder of release 1.2: the abstract, timing models and mode SDCs of the patched views,
 # the spares left and the spares used, the mask list and the nets routed again, with a manifest
 ECO_RELEASE_DIR := release/1.2
-ECO_RELEASE_COMMITTED := $(subst $(VIEWS_DIR),$(METAL_ECO_VIEWS),$(RELEASE_COMMITTED))
-ECO_RELEASE_BUILT := $(subst $(VIEWS_DIR),$(METAL_ECO_VIEWS),$(RELEASE_BUILT))
+ECO_RELEASE_COMMITTED = $(subst $(VIEWS_DIR),$(METAL_ECO_VIEWS),$(RELEASE_COMMITTED))
+ECO_RELEASE_BUILT = $(subst $(VIEWS_DIR),$(METAL_ECO_VIEWS),$(RELEASE_BUILT))
 
 .PHONY: eco-release
 eco-release:
