@@ -11,12 +11,12 @@ plane_setup,core_area_um2,37035.5
 plane_setup,die_area_um2,38817.8
 plane_setup,excepted_endpoints,726
 plane_setup,exceptions,15
-plane_setup,hold_slack_ns,0.007464
+plane_setup,hold_slack_ns,0.008865
 plane_setup,lane_cycles,351.45
 plane_setup,max_delays_ns,1
 plane_setup,period_ns,1.111
-plane_setup,power_mw,70.0138
+plane_setup,power_mw,70.0159
 plane_setup,setup_slack_ns,0.026022
-plane_setup,synth_cells,88243
+plane_setup,synth_cells,87828
 plane_setup,timed_endpoints,85580
-plane_setup,wire_length_um,753035
+plane_setup,wire_length_um,754530

@@ -186,3 +186,28 @@ reason = "the CONTROL transfer copy is held while its request is up and is captu
 scheme = "qualified"
 from = ["u_csr_ahb.snapshot_*_reg"]
 reason = "the counter and status snapshot is held until the next request and is captured through the shadow clock gate on the synchronized acknowledge"
+
+# Release 1.2's committed views against the ones just built (make eco-release)
+[[rebuilt]]
+committed = "release/1.2/plane_setup.lef"
+built = "build/metal_eco_views/plane_setup.lef"
+
+[[rebuilt]]
+committed = "release/1.2/plane_setup_slow.lib"
+built = "build/metal_eco_views/plane_setup_slow.lib"
+
+[[rebuilt]]
+committed = "release/1.2/plane_setup_typical.lib"
+built = "build/metal_eco_views/plane_setup_typical.lib"
+
+[[rebuilt]]
+committed = "release/1.2/plane_setup_fast.lib"
+built = "build/metal_eco_views/plane_setup_fast.lib"
+
+[[rebuilt]]
+committed = "release/1.2/plane_setup_func.sdc"
+built = "build/metal_eco_views/plane_setup_func.sdc"
+
+[[rebuilt]]
+committed = "release/1.2/plane_setup_shift.sdc"
+built = "build/metal_eco_views/plane_setup_shift.sdc"
