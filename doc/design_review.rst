@@ -409,8 +409,8 @@ the sign-off help, working through the cases where following the plan would fail
        that port's registers. The registers stand between y = 41 and 75 um, not along the
        whole bank column, so the longest new run is about 110 um and not 300.
        The RTL comment about the FIFO clock is corrected in the patched copy.
-     - ``eco/release_1_2.eco``; run 16: 34 spares for busy, new paths +263.5 ps of setup at
-       SS and +76.5 ps of hold at FF
+     - ``eco/release_1_2.eco``; runs 16 and 17: 34 spares for busy, new paths +263.5 ps of
+       setup at SS and +76.5 ps of hold at FF
    * - F2
      - The locked testbench cannot take the new checks, and two of its checks (the ID and
        ``test_latency``'s busy) fail on the new RTL.
@@ -421,7 +421,7 @@ the sign-off help, working through the cases where following the plan would fail
        ``latency``'s busy, the four-state bench's ID).
      - ``make eco-bench`` (twelve runs pass on the patched copy), ``make eco-bench-on-base``
        (nine checks fail on release 1.1's RTL, each by its own message), ``signoff``'s bench
-       and gate-level runs on the patched copy (run 16: bench 16 of 16, gatesim 24 of 24).
+       and gate-level runs on the patched copy (runs 16 and 17: bench 16 of 16, gatesim 24 of 24).
        Two new checks pass on release 1.1 too (first read after ``hresetn``, staging head)
    * - F3
      - Spare gates are ``dont_touch``, odb refuses to connect their pins, and ``make
@@ -429,7 +429,7 @@ the sign-off help, working through the cases where following the plan would fail
      - high
      - ``flow/metal_eco.tcl`` clears ``dont_touch``, connects and sets it again. The check
        takes the patch and holds used spares to its nets and unused inputs to their ties.
-     - Run 16: ``make spare-cells`` on the patched database with the patch (492 present, 42
+     - Runs 16 and 17: ``make spare-cells`` on the patched database with the patch (492 present, 42
        used as the patch joins them); ``make eco-checks-damaged`` fails with WRONG on one
        moved input
    * - F4
@@ -440,8 +440,8 @@ the sign-off help, working through the cases where following the plan would fail
        database, and ``signoff/plane_setup_eco.toml`` has ``[frozen]``, the copy's design
        and synthesis, goals of 0 on cells added, removed, moved and resized, and the name
        ``plane_setup`` under the same locked limits.
-     - Run 16: the rebuilt base 10 of 10 equal to release 1.1's manifest; ``frozen`` passes
-       with 0 cells added, removed, moved or resized
+     - Runs 16 and 17: the rebuilt base 10 of 10 equal to release 1.1's manifest; ``frozen``
+       passes with 0 cells added, removed, moved or resized
    * - F5
      - STATUS.busy reads 0 for about 13 ``hclk`` cycles after a fabric reset in
        mid-traffic, so a power manager could stop the clock with work inside.
@@ -456,12 +456,13 @@ the sign-off help, working through the cases where following the plan would fail
      - medium
      - ``test=busy`` holds the plane of a released tag at port 0 and the zero plane of an
        illegal request at port 1 with every tag FREE, and reads busy.
-     - ``make eco-bench-or-terms``: each of the three dropped terms is caught; run 16:
-       ``faults`` 3 of 3 in ``signoff``
+     - ``make eco-bench-or-terms``: each of the three dropped terms is caught; runs 16 and
+       17: ``faults`` 3 of 3 in ``signoff``
    * - F7
      - Release 1.1's ``[[rebuilt]]`` Liberty entries would fail on release 1.2's views,
        since the read logic change can move the ``ahb_addr`` setup arcs by more than 0.5 ps.
      - low
      - They stay in the base configuration only. The ECO configuration gets its own
        entries for ``release/1.2``.
-     - The release run of release 1.2, not made yet
+     - ``signoff run signoff/plane_setup_eco.toml --release`` at ``95995f3`` (run 17):
+       ``rebuilt`` 6 of 6 against ``release/1.2``

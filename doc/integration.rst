@@ -312,14 +312,17 @@ A power manager that stops ``clk`` when the unit reads idle should wait for busy
 core_ready high. Software can tell the metal revision from the base layers by ID[7:0].
 
 The change uses 42 spare gates from 15 groups (groups 0 to 2, 6 to 9, 12 to 14, 19, 20, 24, 25
-and 30), and 450 spares stay on their ties. Run 16 changed 11 of the GDS layers against release
-1.1's: M1 to M6 and V1 to V5, with V6 and M7 unchanged, and 104 nets, 96 of them joined or cut
-by the patch and 8 moved by the router beside them. ``make eco-release`` writes these lists, the
-spares used and the spares left into the release folder. The abstract is equal to release 1.1's
-to the byte, so a top level's floorplan and pin planning carry over. Timing: the new busy paths
-have +263.5 ps of setup at SS and +76.5 ps of hold at FF, and the block's worst slacks are those
-of release 1.1 (run 16). These are run 16's figures, a rebuild of release 1.1 with the ECO on
-it, and release 1.2's own release build has not been made yet.
+and 30), and 450 spares stay on their ties. Release 1.2 changes 11 of the GDS layers against
+release 1.1's: M1 to M6 and V1 to V5, with V6 and M7 unchanged, and 104 nets, 96 of them joined
+or cut by the patch and 8 moved by the router beside them. The release folder ``release/1.2``
+lists them (``mask_list.txt``, ``nets_rerouted.txt``), with the spares used
+(``spare_cells_used.txt``, by pin) and the spares left (``spare_cells_left.txt``, with their
+places), for a later metal change. The abstract and both mode SDCs are equal to release 1.1's
+to the byte, so a top level's floorplan, pin planning and constraints carry over; the three
+Liberty models differ from release 1.1's and replace them. Timing: the new busy paths have
++263.5 ps of setup at SS and +76.5 ps of hold at FF, and the block's worst slacks are +26.0 ps
+of setup at SS, as in release 1.1, and +8.9 ps of hold at FF (run 17, release 1.2's clean
+build).
 
 Timing budgets
 --------------

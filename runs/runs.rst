@@ -23,6 +23,7 @@ Run  Commit    Stage reached        WNS     TNS        Hold    Overflow  DRC    
 14   8e5bf5e   release 1.1, PASS    +26.0   0          +7.5    0         0      37,036      `14_release_1_1.rst`
 15   8e5bf5e*  ECO, hold margin 4   +16.5   0          +3.6    0         0      37,036      `15_route_hold_margin_trial.rst`
 16   fdc78ea   metal ECO, signoff   +26.0   0          +8.9    0         0      37,036      `16_release_1_2_metal_eco.rst`
+17   098e473   release 1.2, PASS    +26.0   0          +8.9    0         0      37,036      `17_release_1_2.rst`
 ===  ========  ===================  ======  =========  ======  ========  =====  ==========  ===================================
 
 Run 1 is timed with fanout buffered and no wires. Runs 2 and 3 use ideal clocks and
@@ -54,3 +55,8 @@ on a new machine, whose ten views equal release 1.1's manifest. Its figures are 
 ``signoff`` run's: 30 checks passed and ``rtl`` failed, so SIGNOFF FAIL; DRC is the count beyond
 the stock classes.
 
+Run 17 is release 1.2: one ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean
+checkout (``33565e3``, fast-forwarded to ``098e473`` during the base's route stage), whose
+base, ECO and views are equal to run 16's and whose whole ``signoff`` run ended in SIGNOFF
+PASS; ``release/1.2`` is from ``749babf`` and is added by ``95995f3``, where ``--release``
+passed.

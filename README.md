@@ -15,16 +15,27 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 1.1 is **signed off**, and release 1.2 is **not signed off** yet: its metal ECO was
-run on a clean rebuild of release 1.1 (run 16), where its whole `signoff` run passed 30 checks
-and failed `rtl` only, and it has not yet been built by one `make signoff` from a clean checkout
-or released (Release 1.2 below).
+Release 1.2 is **signed off** (run 17, [runs/17_release_1_2.rst](runs/17_release_1_2.rst)).
+One `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean checkout (`33565e3`,
+fast-forwarded to `098e473` during the base's route stage, a change that no stage reads)
+rebuilt release 1.1's base (10 of 10 views equal to its manifest), ran the metal ECO, and
+ended its whole `signoff` run of the ECO configuration in **SIGNOFF PASS** (30 checks passed;
+antenna, rebuilt, levels and record not applicable, the last because the run wrote the
+record), with `make eco-checks` and `make eco-check-views` passing and `make eco-clock-report`
+run on the same database. `make eco-release` at `749babf` wrote [release/1.2](release/1.2), which
+commit `95995f3` adds with its six `[[rebuilt]]` entries and the record, and `signoff run
+signoff/plane_setup_eco.toml --release` on it ended in **SIGNOFF PASS** (32 checks passed,
+`rebuilt` 6 of 6, `record` 23 of 23). The table below gives
+release 1.1's figures (run 14); release 1.2's are the same but hold at FF (+8.9 ps), the
+synthesized cell count (87,828 for the patched RTL), the wire length (754,530 um) and the
+power (70.016 mW), as Release 1.2 below lists.
 
 Release 1.1 is **signed off**. Run 14 built commit `8e5bf5e` from a clean checkout and an
 empty build folder by one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (10,592 s). Its
 whole `signoff` run in both modes at every corner ended in **SIGNOFF PASS** (28 checks
 passed; frozen, antenna, rebuilt, levels, faults and record not applicable, the last because
-the run wrote the record), recorded in [runs/signoff.csv](runs/signoff.csv) (record
+the run wrote the record), recorded in [runs/signoff.csv](runs/signoff.csv) as of `f0e4b53`
+(release 1.2's run has recorded over it since; record
 [runs/14_release_1_1.rst](runs/14_release_1_1.rst)), and `make checks`, `make check-views` and
 `make clock-report` passed on the same database. The next commit, `f0e4b53`, adds
 [release/1.1](release/1.1), its six `[[rebuilt]]` entries and the record, and `signoff run
@@ -243,44 +254,37 @@ whose low byte is the revision (doc/interface.rst, Registers). rtl/, tb/ and the
 release 1.1 has them. The RTL and test changes are patches in `eco/` that `make patched`
 applies to a copy, `eco/release_1_2.eco` joins 42 spare gates into the rebuilt final database
 (`flow/metal_eco.tcl`), and `signoff/plane_setup_eco.toml` judges the result under the same
-locked limits. The figures below are run 16's
-([runs/16_release_1_2_metal_eco.rst](runs/16_release_1_2_metal_eco.rst)): release 1.1 rebuilt
-by `make views THREADS=8` from a clean checkout of `635fc2e`, then the ECO targets of
-`fdc78ea` on that build.
+locked limits. `make signoff` builds release 1.2 and `make signoff-base` runs release 1.1's own
+configuration. The figures below are run 17's, the release build
+([runs/17_release_1_2.rst](runs/17_release_1_2.rst), build of `098e473`, release folder from
+`749babf`, release commit `95995f3`), whose base, ECO and views are equal to run 16's to the
+byte ([runs/16_release_1_2_metal_eco.rst](runs/16_release_1_2_metal_eco.rst), the first ECO
+run, on a rebuild of `635fc2e` with the ECO of `fdc78ea`).
 
-| Item | Release 1.2, run 16 | Target | State |
+| Item | Release 1.2 | Target | State |
 |---|---|---|---|
-| New and changed checks | 9 fail on release 1.1's RTL by their own messages and pass on the patched copy (`make eco-bench-on-base`, `make eco-bench`); 2 new checks cannot fail on release 1.1 (STATUS in the first cycle after `hresetn`, busy with a triangle head in staging); gate-level runs 24 of 24 | fail on 1.1, pass on 1.2 in RTL and gate-level runs | met but for the two checks that release 1.1 passes too |
-| Base before the patch | 10 of 10 checksums equal to release 1.1's manifest | 10 of 10 | met |
-| `frozen` | passes; cells added, removed, moved, resized 0; 104 nets rerouted | applicable, 0 cells | met |
-| `equiv` / `rtl` against the patched RTL | `equiv` passes (20,597 of 20,597 registers); `rtl` errored in run 16 (75 points of the triangle-constant FMA left to random runs that never move them) and passes on run 16's database with that FMA off `[[retimed]]` (168 of 63,400 points on random runs) | pass | `equiv` met, `rtl` met in an `--only rtl` run |
-| `signoff`, ECO configuration | SIGNOFF FAIL on `rtl` alone; 30 checks passed, `record` 23 of 23 within 2% of run 14 | SIGNOFF PASS, figures within 2% | missed |
-| LEF | equal to release 1.1's to the byte | equal | met |
-| Spares used, nets rerouted, masks | 42 spares (34 for busy from 12 groups, 8 for the ID from 3), 450 left; 104 nets (96 of the patch, 8 beside it); 11 masks: M1 to M6 and V1 to V5, with V6 and M7 unchanged | counted and listed | met |
+| New and changed checks | 9 fail on release 1.1's RTL by their own messages and pass on the patched copy (`make eco-bench-on-base`, `make eco-bench`, run 16 at `fdc78ea`); 2 new checks cannot fail on release 1.1 (STATUS in the first cycle after `hresetn`, busy with a triangle head in staging); `signoff`'s bench 16 of 16 and gate-level runs 24 of 24 on the patched netlists (run 17) | fail on 1.1, pass on 1.2 in RTL and gate-level runs | met but for the two checks that release 1.1 passes too |
+| Base before the patch | 10 of 10 checksums equal to release 1.1's manifest (`make base-manifest`, run 17) | 10 of 10 | met |
+| `frozen` | passes; cells added, removed, moved, resized 0; 104 nets rerouted (run 17) | applicable, 0 cells | met |
+| `equiv` / `rtl` against the patched RTL | `equiv` passes, 20,597 of 20,597 registers; `rtl` passes, 20,669 of 20,837 registers' next states proved and 168 of 63,400 compare points on 64 random runs with no difference (run 17, `098e473`). Run 16's `rtl` had failed at `fdc78ea`, with the triangle-constant FMA under `[[retimed]]` | pass | met |
+| `signoff`, ECO configuration | SIGNOFF PASS, 30 checks (run 17, with `--record`); `record` 23 of 23 within 2% of run 14's on the same database before (run 16's second whole run, at `098e473`); `--release` at `95995f3`: SIGNOFF PASS, 32 checks, `rebuilt` 6 of 6 | SIGNOFF PASS, figures within 2% | met |
+| LEF | equal to release 1.1's to the byte (`make eco-views`, `make eco-release`) | equal | met |
+| Spares used, nets rerouted, masks | 42 spares (34 for busy from 12 groups, 8 for the ID from 3), 450 left; 104 nets (96 of the patch, 8 beside it); 11 masks: M1 to M6 and V1 to V5, with V6 and M7 unchanged ([release/1.2](release/1.2)) | counted and listed | met |
 
 The new busy paths have +263.5 ps of setup at SS (from `u_plane_crossbar.entry_valid[3]` through
 eight spare gates) and +76.5 ps of hold at FF, and the ID path +608.8 ps on `hclk`; sign-off
-reads +26.0 ps of setup at SS and +8.9 ps of hold at FF for the whole block, as before. The
-longest new run is about 110 um, since the crossbar's registers stand between y = 41 and 75 um
-and not along the whole bank column. The three faults that drop a term of the new OR are each
-caught by the patched bench inside `signoff`.
-
-What remains for the release: one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean
-checkout (about four hours), then `make eco-release` and the `[[rebuilt]]` entries for
-`release/1.2` in the ECO configuration, and `signoff run --release`. The `rtl` error of run 16
-came from listing the triangle-constant FMA under `[[retimed]]`: without it the check pairs
-that FMA's merged bits in the patched netlist and proves them (run 16's record, after the
-run).
-`make signoff` now builds release 1.2 and `make signoff-base` release 1.1's own run.
+reads +26.0 ps of setup at SS and +8.9 ps of hold at FF for the whole block. The longest new run
+is about 110 um, since the crossbar's registers stand between y = 41 and 75 um and not along the
+whole bank column. The three faults that drop a term of the new OR are each caught by the
+patched bench inside `signoff`. Stock DRC markers per rule equal run 14's but for V5.M6.AUX.2
+(1,234 against 1,228, four new V5 vias in the sampled windows); the 88 LIG.LISD.S.7 markers lie
+inside the spare groups' TIELOx1 cells (run 16's record).
 
 ## Open
 
 [signoff/pending](signoff/pending) holds release 1.1's three missed targets as the project's own
 rows, each with its figure. Known weaknesses:
 
-- Release 1.2 is not signed off: its one-step clean build and release are not made yet. Its
-  `rtl` check passes in an `--only rtl` run on run 16's database since the triangle-constant
-  FMA left `[[retimed]]`; a whole run with that configuration has not ended yet.
 - The patched testbench has two new checks that release 1.1's RTL passes as well (the first
   STATUS read after `hresetn`, which both releases clear, and busy with a triangle head in
   staging, which catches the loss of the older terms).
