@@ -301,9 +301,16 @@ rows, each with its figure. Known weaknesses:
   trials of run 13; the incremental route's failure around the split buffers was not traced
   further. Before that full route the stage still removes the changed nets' wires one by one,
   which is wasted work.
-- Repeatability was shown on this machine at eight threads only (six clean builds in runs 12 to
-  14, every shared stage equal); a build on another machine or at another thread count was not
-  compared.
+- Repeatability was shown at eight threads only: six clean builds in runs 12 to 14 on one
+  machine, every shared stage equal, and runs 16 and 17 on a second machine, whose base views
+  equal release 1.1's manifest and whose ECO outputs equal each other; another thread count was
+  not compared.
+- Release 1.1 placed no spare flop, so a later change that needs state cannot be made in metal
+  (doc/plan.rst, Release 1.2); after release 1.2, 450 spare gates are left.
+- Which merged FMA sum bits the `rtl` check pairs by itself changes with the netlist: release
+  1.1's configuration lists all four FMAs under `[[retimed]]`, and release 1.2's only the
+  lanes' three, since with the triangle-constant FMA listed its points were left to random runs
+  that cannot reach it (run 16). A later netlist may need the list set again.
 - `optimize_mirroring` flipped a different few cells from one input in different sessions, at
   eight threads (`tests/repro/mirroring_threads.sh`: 2 distinct results of 2) and, within a full
   placement stage, at one. The cause inside the tool was not traced; the flow leaves the step
