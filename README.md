@@ -265,7 +265,7 @@ run, on a rebuild of `635fc2e` with the ECO of `fdc78ea`).
 |---|---|---|---|
 | New and changed checks | 9 fail on release 1.1's RTL by their own messages and pass on the patched copy (`make eco-bench-on-base`, `make eco-bench`, run 16 at `fdc78ea`); 2 new checks cannot fail on release 1.1 (STATUS in the first cycle after `hresetn`, busy with a triangle head in staging); `signoff`'s bench 16 of 16 and gate-level runs 24 of 24 on the patched netlists (run 17) | fail on 1.1, pass on 1.2 in RTL and gate-level runs | met but for the two checks that release 1.1 passes too |
 | Base before the patch | 10 of 10 checksums equal to release 1.1's manifest (`make base-manifest`, run 17) | 10 of 10 | met |
-| `frozen` | passes; cells added, removed, moved, resized 0; 104 nets rerouted (run 17) | applicable, 0 cells | met |
+| `frozen` | passes; keeps base_layers, clock_tree, ports, pins, pin_order and outline; cells added, removed, moved, resized 0; 104 nets rerouted (run 17). No layer is listed under `layers`, which holds a layer's wires unchanged (tried in run 16: fails on M1 to M6, where the change is made) | applicable, 0 cells; keep list and layers M1 to M7 as the plan gives them | met, but for the `layers` list |
 | `equiv` / `rtl` against the patched RTL | `equiv` passes, 20,597 of 20,597 registers; `rtl` passes, 20,669 of 20,837 registers' next states proved and 168 of 63,400 compare points on 64 random runs with no difference (run 17, `098e473`). Run 16's `rtl` had failed at `fdc78ea`, with the triangle-constant FMA under `[[retimed]]` | pass | met |
 | `signoff`, ECO configuration | SIGNOFF PASS, 30 checks (run 17, with `--record`); `record` 23 of 23 within 2% of run 14's on the same database before (run 16's second whole run, at `098e473`); `--release` at `95995f3`: SIGNOFF PASS, 32 checks, `rebuilt` 6 of 6 | SIGNOFF PASS, figures within 2% | met |
 | LEF | equal to release 1.1's to the byte (`make eco-views`, `make eco-release`) | equal | met |
