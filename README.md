@@ -115,7 +115,8 @@ that its checks read. Even so CI takes about 20 minutes, the aim (rehearsals on 
 with an empty HOME: 21 min 52 s at commit `225bffa` on an idle machine, 27 min 12 s at `de9cdad`
 while the machine was finishing run 12's sign-off, 19 min 19 s at `b32a7aa` beside one
 eight-thread build, 18 min 35 s at the release commit `f0e4b53` beside the release run, and 17 min 39 s at
-`a57af3f` with release 1.2's lock, design and bench run beside the base's, on a new machine).
+`a57af3f` with release 1.2's lock, design and bench run beside the base's, on a new machine,
+and 18 min 2 s at `2042c94`, after release 1.2's release commit, beside nothing else).
 
 `LANES` (3 to 5) overrides the lane count and `THREADS` the thread count of every tool, for
 example `make synth LANES=4 THREADS=4`.
