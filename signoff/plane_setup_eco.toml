@@ -128,7 +128,7 @@ reason = "the scan chains are stitched after synthesis and drive scan_out, which
 
 # Merged product bits
 # Only the lanes' FMAs are listed here. In the metal ECO's netlist the rtl check pairs the
-# triangle-constant FMA's merged bits by itself, as it does for lanes 0 and 2 in release 1.1's.
+# triangle-constant FMA's merged bits by itself (release 1.1's configuration lists all four).
 # Listed as well, that FMA's 75 stage3_magnitude points were left to the random runs (run 16),
 # which never moved them, so the check ended in an error: that FMA's clock runs only while an
 # operation is in its write stages, which the random inputs did not reach.
