@@ -66,7 +66,8 @@
       "+test=degenerate",
       "+test=tag_reuse",
       "+test=config",
-      "+test=special"
+      "+test=special",
+      "+test=busy"
     ]
   },
   "spec": "doc/plan.rst",

@@ -45,7 +45,8 @@ module csr_ahb #(
   localparam logic [9:0] REQUEST_ERRORS_INDEX = 10'd7;
   localparam logic [9:0] RELEASE_ERRORS_INDEX = 10'd8;
 
-  localparam logic [31:0] ID_VALUE = 32'h5053_0001;
+  // The low byte is the revision: 0x01 for the first base layers, 0x02 for their metal change, 0x03 for the second base layers
+  localparam logic [31:0] ID_VALUE = 32'h5053_0003;
   localparam logic [31:0] LANES_VALUE = 32'(LANES);
   localparam logic [5:0] TAG_LIMIT_DEFAULT = 6'd32;
 

@@ -353,8 +353,9 @@ module plane_setup #(
     .busy          (crossbar_busy)
   );
 
-  // STATUS.busy covers staging, lanes and the record queue. The crossbar's busy only gates its own FIFO clock.
-  assign core_busy = stage_busy | constants_busy | (|lane_busy) | store_busy;
+  // STATUS.busy covers staging, the lanes, the record queue, work held in the crossbar and every tag out of FREE,
+  // so that busy low with core_ready high means that the core clock can stop with no work left inside.
+  assign core_busy = stage_busy | constants_busy | (|lane_busy) | store_busy | crossbar_busy | (tags_in_use != 6'd0);
 
   csr_ahb #(
     .LANES (LANES)

@@ -13,6 +13,11 @@ module plane_setup_tb;
   localparam int LATENCY_LIMIT = 5;
   localparam int ERROR_LIMIT = 20;
 
+  // STATUS is a copy of the core about every 16 hclk cycles, so a read waits for two copies after the core
+  // has settled, and busy must read low within one copy after the last plane and release
+  localparam int STATUS_SETTLE_CYCLES = 40;
+  localparam int BUSY_FALL_LIMIT = 16;
+
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_LANES = 12'h004;
   localparam logic [11:0] ADDRESS_CONTROL = 12'h008;
@@ -23,6 +28,7 @@ module plane_setup_tb;
   localparam logic [11:0] ADDRESS_REQUEST_ERRORS = 12'h01C;
   localparam logic [11:0] ADDRESS_RELEASE_ERRORS = 12'h020;
   localparam logic [31:0] CONTROL_DEFAULT = 32'h0000_2001;
+  localparam logic [31:0] ID_VALUE = 32'h5053_0003;
 
   // request placement policies
   localparam int REQUEST_NONE = 0;
@@ -421,6 +427,7 @@ module plane_setup_tb;
       "tag_reuse": test_tag_reuse();
       "config": test_config();
       "special": test_special();
+      "busy": test_busy();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (errors == 0) begin
