@@ -89,15 +89,8 @@ check-placed: $(PLACE_ODB)
 	done
 
 # Checks of every landing, through global placement
-# Release 1.2's lock, design and bench run on the patched copy beside the base's.
-ci: patched
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff_ci/plane_setup_eco \
-	    > build/signoff_ci_eco.log 2>&1 & eco=$$!; \
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage || status=1; \
-	wait $$eco || status=1; \
-	cat build/signoff_ci_eco.log; \
-	exit $$status
+ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage
 	$(MAKE) place PLACE_TIMING_DRIVEN=0
 	$(MAKE) check-placed PLACE_TIMING_DRIVEN=0
 	$(MAKE) early PLACE_TIMING_DRIVEN=0

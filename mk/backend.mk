@@ -15,7 +15,7 @@ export FUNC_SDC
 BACKEND_OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 BACKEND_TIME := /usr/bin/time -f "%C: %e s, %M kB"
 
-.PHONY: cts route eco finish gds views signoff signoff-base
+.PHONY: cts route eco finish gds views signoff
 
 cts: $(CTS_ODB)
 $(CTS_ODB): $(PLACE_ODB) $(FUNC_SDC) flow/cts.tcl flow/clock_branches.tcl flow/spare_cells.tcl flow/common.tcl \
@@ -62,27 +62,17 @@ $(GDS): $(FINAL_ODB) flow/gds.py
 	$(BACKEND_TIME) $(PYTHON_EXE) flow/gds.py $(FINAL_DIR)/plane_setup.def $@ > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
 	tail -n 3 $(@D)/gds.log
 
-# Every result from a clean checkout: release 1.1's base, checked against its manifest, then the
-# metal ECO of release 1.2 and its sign-off beside the project's own checks, the clock report and
-# the views' checks; outside CI. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+# Every result from a clean checkout: the flow, the views and the whole sign-off run beside the
+# project's checks, the clock report and the views' checks; outside CI. SIGNOFF_FLAGS=--record
+# writes runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/plane_setup
 SIGNOFF_FLAGS ?=
-signoff: base-manifest eco-synth eco-views eco-gds
+signoff: views
 	status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > build/signoff.log 2>&1 & run=$$!; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory eco-clock-report || status=1; \
-	$(MAKE) --no-print-directory eco-check-views || status=1; \
-	wait $$run || status=1; \
-	cat build/signoff.log; \
-	exit $$status
-
-# Release 1.1's own sign-off, checks and clock report on the base
-signoff-base: views
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff_base.log 2>&1 & run=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	wait $$run || status=1; \
-	cat build/signoff_base.log; \
+	cat build/signoff.log; \
 	exit $$status

@@ -132,7 +132,7 @@ check-views-load-damaged: $(VIEWS_TOP)
 # and the manifest gives every view with its checksum and the commit that made it. The GDS,
 # netlists and SPEF stay out of the repository and are given by checksum. SECOND_VIEWS names the
 # views folder of a second build of the same commit, whose checksums the manifest then compares.
-RELEASE ?= 1.1
+RELEASE ?= 1.3
 RELEASE_DIR := release/$(RELEASE)
 RELEASE_COMMITTED := $(VIEWS_DIR)/plane_setup.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/plane_setup_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/plane_setup_$(mode).sdc)

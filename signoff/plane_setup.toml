@@ -61,6 +61,23 @@ sdc = ["constraints/plane_setup_func.sdc"]
 name = "shift"
 sdc = ["constraints/plane_setup_shift.sdc"]
 
+# Terms of STATUS.busy
+# Each fault drops one group of terms from the top, and the bench must catch it.
+[[fault]]
+name = "busy_without_crossbar"
+build = "sed -i '/assign core_busy =/s/ | crossbar_busy//' rtl/plane_setup.sv"
+fails = "bench"
+
+[[fault]]
+name = "busy_without_tags"
+build = "sed -i '/assign core_busy =/s/ | (tags_in_use != 6.d0)//' rtl/plane_setup.sv"
+fails = "bench"
+
+[[fault]]
+name = "busy_without_core_terms"
+build = "sed -i '/assign core_busy =/s/stage_busy | constants_busy | (|lane_busy) | store_busy | //' rtl/plane_setup.sv"
+fails = "bench"
+
 # Kit macros, simulated by the project's models
 [[macro]]
 name = "fakeram7_128x64"
@@ -136,28 +153,3 @@ reason = "the CONTROL transfer copy is held while its request is up and is captu
 scheme = "qualified"
 from = ["u_csr_ahb.snapshot_*_reg"]
 reason = "the counter and status snapshot is held until the next request and is captured through the shadow clock gate on the synchronized acknowledge"
-
-# Release 1.1: the committed abstract, timing models and mode SDCs against the views just built
-[[rebuilt]]
-committed = "release/1.1/plane_setup.lef"
-built = "build/views/plane_setup.lef"
-
-[[rebuilt]]
-committed = "release/1.1/plane_setup_slow.lib"
-built = "build/views/plane_setup_slow.lib"
-
-[[rebuilt]]
-committed = "release/1.1/plane_setup_typical.lib"
-built = "build/views/plane_setup_typical.lib"
-
-[[rebuilt]]
-committed = "release/1.1/plane_setup_fast.lib"
-built = "build/views/plane_setup_fast.lib"
-
-[[rebuilt]]
-committed = "release/1.1/plane_setup_func.sdc"
-built = "build/views/plane_setup_func.sdc"
-
-[[rebuilt]]
-committed = "release/1.1/plane_setup_shift.sdc"
-built = "build/views/plane_setup_shift.sdc"
