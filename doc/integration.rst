@@ -324,6 +324,13 @@ Liberty models differ from release 1.1's and replace them. Timing: the new busy 
 of setup at SS, as in release 1.1, and +8.9 ps of hold at FF (run 17, release 1.2's clean
 build).
 
+Release 1.3 (new base layers)
+-----------------------------
+
+Release 1.3 keeps release 1.2's function and reads ID 0x50530003, so software tells it from
+release 1.2 by ID[7:0] alone. Its layout is not built yet, so its abstract, timing models and
+SDCs are still to come. The outline, the pin order and the port budgets stay as they are.
+
 Timing budgets
 --------------
 

@@ -227,7 +227,7 @@ to read-only or unmapped addresses are ignored.
 =======  ===============  ======  ===========  =================================================
 Offset   Name             Access  Reset        Fields
 =======  ===============  ======  ===========  =================================================
-0x000    ID               RO      0x50530002   [7:0] revision, [31:8] 0x505300
+0x000    ID               RO      0x50530003   [7:0] revision, [31:8] 0x505300
 0x004    LANES            RO      LANES        [2:0] number of setup lanes
 0x008    CONTROL          RW      0x00002001   [0] enable, [13:8] tag_limit
 0x00C    STATUS           RO      0            [0] core_ready, [1] busy, [13:8] tags_in_use
@@ -255,10 +255,17 @@ that only a running clock could deliver. Busy is defined only while STATUS.core_
 cycles later, even with work inside. Busy falls at most one copy after the last plane is
 taken and the last tag released, which is about 16 ``hclk`` cycles.
 
-The ID register's low byte is the revision: 0x01 for the base layers of releases 1.0 and
-1.1, 0x02 for the metal revision of release 1.2, and the next value for a later base-layer
-release. Releases 1.0 and 1.1 read 0x50530001, and their STATUS.busy leaves out the
-crossbar and the tags.
+The ID register's low byte is the revision, which changes with every new set of masks.
+A driver that reads revision 0x01 must not take busy low as a sign that the crossbar is
+empty or that every tag is FREE.
+
+========  ==========  ====================================  ===================================
+Revision  ID          Releases                              STATUS.busy covers
+========  ==========  ====================================  ===================================
+0x01      0x50530001  1.0 and 1.1, first base layers        staging, constants, lanes, records
+0x02      0x50530002  1.2, metal change of those layers     the above, the crossbar and the tags
+0x03      0x50530003  1.3, second base layers               the above, the crossbar and the tags
+========  ==========  ====================================  ===================================
 
 Counters and status are kept in the core domain and copied to the fabric side
 continuously, so a read returns a value at most about 16 ``hclk`` cycles old. CONTROL is
