@@ -388,7 +388,9 @@ Release 1.2
 
 The release 1.2 plan (a metal-only change of STATUS.busy and the revision) was read in one pass
 against the specification, the RTL, the testbench, the flow's spare-cell and ECO scripts and
-the sign-off help, working through the cases where following the plan would fail.
+the sign-off help, working through the cases where following the plan would fail. The
+patches, make targets, ECO script and configuration that the table names are at commit
+``2cc4046``, since release 1.3 took the change into rtl/.
 
 .. list-table::
    :header-rows: 1
@@ -466,3 +468,78 @@ the sign-off help, working through the cases where following the plan would fail
        entries for ``release/1.2``.
      - ``signoff run signoff/plane_setup_eco.toml --release`` at ``95995f3`` (run 17):
        ``rebuilt`` 6 of 6 against ``release/1.2``
+
+Release 1.3
+-----------
+
+The release 1.3 plan (power and area recovery on new base layers) was read in one pass against
+the specification, the flow's tree, route, ECO, spare-cell and scan scripts, the clock report
+and the power scripts, the sign-off configurations, the lock and runs 14, 15 and 17, working
+through the cases where following the plan would fail. Rows that step 2 must show stay open
+until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The folded testbench cannot land while the locked one differs from it, because the
+       locked ``config`` run expects 0x50530001 and the folded one 0x50530003.
+     - high
+     - The testbench lock is lifted for step 1 (the test cases stay locked). The folded tb/
+       is locked when step 2 starts, so its README describes the bench at the head, without
+       the patch targets.
+     - Step 1: ``signoff run --only lock,design,bench,mutants,coverage`` on the folded RTL
+       passes (lock 2 of 2, bench 16 of 16), and so does CI on this landing. Open until step
+       2: ``signoff lock`` with the folded tb/ locked
+   * - H2
+     - The ECO stage starts a round only below 20 ps of setup or 0 ps of hold and counts a
+       miss only below 0 ps, so run 15 ended at +3.6 ps of hold with no miss, under the
+       release's +5 ps.
+     - high
+     - The round test and the miss count take the release's figures (setup +20 ps at SS,
+       hold +5 ps at FF plus about 6 ps for a full reroute), and a hold trial is judged after
+       finish and ``signoff``.
+     - Open until step 2: the ECO report's before and after lines beside ``signoff``'s hold
+       on the same database
+   * - H3
+     - A spare flop with its clock on a tie stops ``make clock-report``, fails sign-off's
+       constrained check, and one outside the chains fails the scan check.
+     - high
+     - Each spare flop has its data tied, its clock from the nearest leaf and a place in its
+       nearest chain.
+     - Open until step 2: a trial database with the spare flops through the clock report,
+       the scan-shift and spare checks and ``signoff run --only`` on structure, timing,
+       ``equiv`` and ``rtl``
+   * - H4
+     - ``scripts/idle_power.tcl`` estimated the final database's parasitics from placement,
+       so the power figures that the targets start from were estimates.
+     - high
+     - The script reads the final database's own SPEF and fails without it. Release 1.2 is
+       measured again that way, and the power targets are set from those figures.
+     - Run 18: both figures on release 1.2's final database, and ``make
+       idle-power-no-extraction-damaged`` fails on a database without its SPEF
+   * - H5
+     - The three busy faults ran ``sed`` on the patched copy, which no clean build makes once
+       the fold removes it, and a crashed fault build is no catch.
+     - high
+     - The faults are in ``signoff/plane_setup.toml`` and edit ``rtl/plane_setup.sv``.
+     - ``signoff run --only faults`` on the folded RTL: 3 of 3, the crossbar and older terms
+       caught by ``test=busy``, the tag term by ``test=latency``
+   * - H6
+     - Lesser points: the test patches' hard-coded 0x50530002; per-layer values for the
+       route stage's estimate (``set_layer_rc``, not ``set_wire_rc -clock``); about 1 pF more
+       clock pin on the free-running tree with the strongest gates, which are on the
+       dont_use list while the ECO splits only buffer-driven nets; ``make release`` writing
+       release/1.1 by default; a threshold swap needing no new routing.
+     - low
+     - The fold sets 0x50530003 in the bench, the unit test and the four-state bench.
+       ``make release`` defaults to 1.3. The others belong to step 2's flow changes.
+     - Step 1: ``test=config``, ``make unit-csr`` and ``make four-state`` read 0x50530003.
+       Run 18 measures the per-layer values and the gates' levels. Open until step 2: the
+       wire model, the gate cells and the threshold swap

@@ -542,5 +542,66 @@ about 13 ``hclk`` cycles later, so busy is defined only while core_ready reads 1
 no gates.
 
 The next base-layer release synthesizes the patched RTL from scratch. Release 1.1 placed no
-spare flop, so a later change that needs state cannot be made in metal. A base-layer release
-should add spare flops with D and clock on a tie, which keeps them off the tree.
+spare flop, so a later change that needs state cannot be made in metal (Release 1.3 below
+places them).
+
+The patches, the ECO script and its configuration were removed from the head when release 1.3
+took the change into rtl/ (Release 1.3 below). Commit ``2cc4046`` holds them, and a checkout
+of it builds release 1.2 with ``make signoff``.
+
+Release 1.3
+-----------
+
+Release 1.3 is a base-layer release. It takes release 1.2's function into the RTL and then
+recovers power and area from the clock tree and the hold repair, which do no computing. The
+function, the outline, the pin order, the port budgets and the macros' places stay as they are.
+
+It comes in two steps. In the first, rtl/ and the testbench take release 1.2's patches, with
+one difference: ID reads 0x50530003, since the second base layers are the third revision
+(interface document, Registers). The three faults that drop a term of STATUS.busy move into
+``signoff/plane_setup.toml`` and edit ``rtl/plane_setup.sv``. ``make signoff`` at the head
+now builds release 1.3 from synthesis, and releases 1.1 and 1.2 are built from their own
+commits (README, Releases). Release 1.1's ``[[rebuilt]]`` entries leave the configuration,
+because the new read mux and busy terms move the timing models. No layout is built in this
+step. Beside the fold, release 1.2's final database is broken down, read-only: standard-cell
+power by class at the workload and at idle, the hold cells by the stage that placed them and
+by path class, the groups' arrival under the tree stage's wire model, the clock report's and
+the extraction, the extracted resistance and capacitance per layer, and the level under each
+gate. The idle power script now reads the final database's own extraction, so that the power
+targets rest on extracted figures and not on placement estimates.
+
+In the second step the testbench is locked in its folded form, and the flow changes that
+recover power and area are judged from that record and the clock report:
+
+* one wire model, with per-layer values measured from the extraction, for the route stage's
+  estimate, the tree stage and the clock report
+* a stronger gate cell at the centre of each word group, which removes a level of the tree if
+  the clock slew stays within its limit, judged on idle power as well
+* hold repaired where the parasitics are right, with the ECO stage's round test and miss count
+  at the release's own setup and hold figures
+* smaller drives and higher thresholds on paths with slack well above the margin
+* about one spare flop in each spare group, with its data tied, its clock from the nearest
+  leaf and a place in its nearest chain, so that the clock report, the scan check and
+  sign-off's constrained check see it as any other flop
+
+========================================================  ===============  ==================
+Item                                                      Release 1.2      Release 1.3
+========================================================  ===============  ==================
+Standard-cell power at the workload, typical corner       24.360 mW        at most 23.1 mW
+Clock group at the workload                               3.660 mW         at most 3.1 mW
+Idle standard-cell power                                  2.573 mW         at most 2.3 mW and
+                                                                           12% of workload
+Hold buffers and HB cells, share of standard cells        2.2%             at most 1.0%
+Gated-group means at SS, after the tree and at the end    134.5 / 87.9 ps  at most 60 ps
+``clk`` register spread at SS, after the tree and end     138.5 / 94.5 ps  at most 100 ps
+Mean ``clk`` insertion delay at SS                        457 ps           at most 400 ps
+Standard-cell area, spare gates and flops counted         15,059 um2       at most 14,750 um2
+Setup at SS, hold at FF in both modes                     +26.0 / +8.9 ps  at least +20 / +5
+Port skew at SS                                           37.7 ps          at most 45 ps
+========================================================  ===============  ==================
+
+The release 1.2 power figures in this table are the placement estimates of run 17. On the
+extraction with propagated clocks (run 18) the same database reads 25.022 mW at the workload,
+4.597 mW in the clock group and 3.029 mW at idle (12.1%), and the power targets are set from
+those before step 2 changes the flow. The tree-stage register spread must also lie within 15 ps of
+the final one. Everything else stays at SIGNOFF PASS.

@@ -18,7 +18,7 @@ CHECKS_TYPICAL_LIBS = $(filter-out %fakeram,$(wildcard $(KIT)/lib/asap7sc7p5t_*_
 
 .PHONY: checks checks-damaged checks-netlist four-state four-state-damaged slvt-share slvt-share-damaged \
 	idle-power idle-power-damaged track-table track-table-damaged scan-shift scan-shift-damaged \
-	spare-cells spare-cells-damaged
+	spare-cells spare-cells-damaged idle-power-no-extraction-damaged
 
 checks:
 	status=0; \
@@ -31,7 +31,7 @@ checks:
 # the check fails.
 checks-damaged:
 	status=0; \
-	for check in four-state slvt-share idle-power track-table scan-shift spare-cells; do \
+	for check in four-state slvt-share idle-power idle-power-no-extraction track-table scan-shift spare-cells; do \
 	    $(MAKE) --no-print-directory $$check-damaged || status=1; \
 	done; \
 	exit $$status
@@ -110,6 +110,18 @@ idle-power-damaged:
 	    | grep -E "^(PASS|FAIL)" | tee $(CHECKS_DAMAGED)/idle_power.log || true
 	grep -q "^FAIL" $(CHECKS_DAMAGED)/idle_power.log
 
+# A link to the database with no SPEF beside it must fail and name the missing extraction
+idle-power-no-extraction-damaged:
+	test -f $(CHECKS_DATABASE) || { echo "FAIL: $(CHECKS_DATABASE) is missing"; exit 1; }
+	mkdir -p $(CHECKS_DAMAGED)/no_extraction
+	rm -f $(CHECKS_DAMAGED)/no_extraction/plane_setup.spef
+	ln -sfn $(abspath $(CHECKS_DATABASE)) $(CHECKS_DAMAGED)/no_extraction/plane_setup.odb
+	POWER_DATABASE=$(CHECKS_DAMAGED)/no_extraction/plane_setup.odb POWER_STEADY_VCD=$(CHECKS_DIR)/power/steady.vcd \
+	    POWER_IDLE_VCD=$(CHECKS_DIR)/power/idle.vcd $(CHECKS_OPENROAD) scripts/idle_power.tcl \
+	    | grep -E "^(PASS|FAIL)" | tee $(CHECKS_DAMAGED)/idle_power_no_extraction.log || true
+	grep -q "^FAIL idle_power: no extraction $(CHECKS_DAMAGED)/no_extraction/plane_setup.spef " \
+	    $(CHECKS_DAMAGED)/idle_power_no_extraction.log
+
 # Track table of M5 to M7
 track-table:
 	test -f $(CHECKS_DATABASE) || { echo "FAIL: $(CHECKS_DATABASE) is missing"; exit 1; }
@@ -175,7 +187,7 @@ spare-cells-damaged:
 	grep -q "^MISSING $$spare " $(CHECKS_DAMAGED)/spare_cells.log && grep -q "^FAIL" $(CHECKS_DAMAGED)/spare_cells.log
 
 # Clock arrivals per clock and gated group, tree buffers and hold cells, after the tree and at the end
-# CLOCK_REPORT_FINAL names another final database, such as the metal ECO's.
+# CLOCK_REPORT_FINAL names another final database.
 CLOCK_REPORT_FINAL ?= build/final/plane_setup.odb
 .PHONY: clock-report
 clock-report:

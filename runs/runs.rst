@@ -24,6 +24,7 @@ Run  Commit    Stage reached        WNS     TNS        Hold    Overflow  DRC    
 15   8e5bf5e*  ECO, hold margin 4   +16.5   0          +3.6    0         0      37,036      `15_route_hold_margin_trial.rst`
 16   fdc78ea   metal ECO, signoff   +26.0   0          +8.9    0         0      37,036      `16_release_1_2_metal_eco.rst`
 17   098e473   release 1.2, PASS    +26.0   0          +8.9    0         0      37,036      `17_release_1_2.rst`
+18   2cc4046   rebuild, breakdown   +26.0   0          +8.9    0         0      37,036      `18_release_1_2_breakdown.rst`
 ===  ========  ===================  ======  =========  ======  ========  =====  ==========  ===================================
 
 Run 1 is timed with fanout buffered and no wires. Runs 2 and 3 use ideal clocks and
@@ -60,3 +61,7 @@ checkout (``33565e3``, fast-forwarded to ``098e473`` during the base's route sta
 base, ECO and views are equal to run 16's and whose whole ``signoff`` run ended in SIGNOFF
 PASS; ``release/1.2`` is from ``749babf`` and is added by ``95995f3``, where ``--release``
 passed.
+
+Run 18 rebuilt release 1.2 from ``2cc4046`` (route, ECO, final and SPEF equal to run 17's) and
+broke its final database down read-only; its figures are the metal ECO's own report. It also
+records release 1.3's fold (``1c6e020``, ``62d1997``), which has no layout.

@@ -19,6 +19,14 @@ if [ $database -nt $netlist ]; then
     exit 1
 fi
 
+# The analysis reads the extraction beside the database, so a missing one stops the run before the simulation.
+spef=${database%.*}.spef
+[ -f $spef ] || { echo "FAIL idle_power: no extraction $spef beside $database"; exit 1; }
+if [ $database -nt $spef ]; then
+    echo "FAIL idle_power: extraction $spef is older than $database"
+    exit 1
+fi
+
 # Netlist simulation
 # Only a few thousand cycles run, so the C++ is built without optimization, which shortens the build.
 start=$(date +%s)
@@ -63,5 +71,5 @@ echo "sustained window $steady_start to $steady_end ns, idle window $idle_start 
 
 POWER_DATABASE=$database POWER_STEADY_VCD=$out/steady.vcd POWER_IDLE_VCD=$out/idle.vcd \
     openroad -exit -no_init -no_splash -threads 4 scripts/idle_power.tcl > $out/analysis.log 2>&1 || true
-grep -E "^(activity|sustained|idle|PASS|FAIL)" $out/analysis.log || true
+grep -E "^(parasitics|activity|sustained|idle|PASS|FAIL)" $out/analysis.log || true
 grep -q "^PASS idle_power" $out/analysis.log

@@ -4,8 +4,26 @@ source flow/settings.tcl
 set limit_pct 15.0
 set scope power_tb/bench/dut
 
-# Inputs from scripts/idle_power.sh
-foreach name {POWER_DATABASE POWER_STEADY_VCD POWER_IDLE_VCD} {
+# Database and the extraction written beside it
+# Route, finish and the metal ECO write the SPEF after the database, so an older one belongs to an
+# earlier layout. Nothing is estimated in its place.
+if {![info exists ::env(POWER_DATABASE)] || ![file exists $::env(POWER_DATABASE)]} {
+    puts "FAIL idle_power: POWER_DATABASE is not set or its file is missing"
+    exit 1
+}
+set database $::env(POWER_DATABASE)
+set spef [file rootname $database].spef
+if {![file exists $spef]} {
+    puts "FAIL idle_power: no extraction $spef beside $database"
+    exit 1
+}
+if {[file mtime $spef] < [file mtime $database]} {
+    puts "FAIL idle_power: extraction $spef is older than $database"
+    exit 1
+}
+
+# Activity dumps from scripts/idle_power.sh
+foreach name {POWER_STEADY_VCD POWER_IDLE_VCD} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} {
         puts "FAIL idle_power: $name is not set or its file is missing"
         exit 1
@@ -16,24 +34,37 @@ foreach name {POWER_DATABASE POWER_STEADY_VCD POWER_IDLE_VCD} {
 foreach lib [concat $libs(typical) $macro_libs] {
     read_liberty $lib
 }
-read_db $::env(POWER_DATABASE)
+read_db $database
+# Every database with an extraction has its clock tree, so the clocks are propagated and the tree's own
+# slews set the clock pins' internal power.
+set ::clock_tree_built 1
 read_sdc constraints/plane_setup_func.sdc
-source $set_rc
-if {[string match */route/* $::env(POWER_DATABASE)]} {
-    extract_parasitics -ext_model_file $rcx_rules
-} else {
-    estimate_parasitics -placement
+read_spef $spef
+
+# Only the spare cells' open outputs and unused ports go without parasitics, so more than 1% of the
+# instances means the SPEF belongs to another layout.
+set report_dir [expr {[info exists ::env(POWER_REPORT_DIR)] ? $::env(POWER_REPORT_DIR) : "build/checks/power"}]
+file mkdir $report_dir
+report_parasitic_annotation > $report_dir/parasitics.txt
+set file [open $report_dir/parasitics.txt]
+set coverage [read $file]
+close $file
+if {![regexp {Found (\d+) unannotated drivers} $coverage -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $coverage -> partial]
+    || $unannotated + $partial > 0.01 * [sta::network_leaf_instance_count]} {
+    puts "FAIL idle_power: $spef does not cover the nets of $database ([join [split [string trim $coverage] \n] {, }])"
+    exit 1
 }
+puts "parasitics: $spef, $unannotated drivers without and $partial partly without"
 
 # Standard-cell power of one window in W
 # The macros' group is taken off the total, so the SRAMs' own estimate plays no part.
-file mkdir build/checks/power
 proc window_power {window vcd} {
-    global scope
+    global scope report_dir
     read_vcd -scope $scope $vcd
-    set report build/checks/power/${window}_power.json
+    set report $report_dir/${window}_power.json
     report_power -digits 5 -format json > $report
-    set annotation build/checks/power/${window}_annotation.txt
+    set annotation $report_dir/${window}_annotation.txt
     report_activity_annotation > $annotation
     set file [open $annotation]
     set counts [read $file]
@@ -70,6 +101,6 @@ puts [format "sustained workload: %.3f mW standard cells (clock group %.3f mW)" 
     [expr {$steady_clock * 1e3}]]
 puts [format "idle: %.3f mW standard cells (clock group %.3f mW)" [expr {$idle * 1e3}] [expr {$idle_clock * 1e3}]]
 set verdict [expr {$ratio <= $limit_pct ? "PASS" : "FAIL"}]
-puts [format "%s idle_power: idle is %.1f%% of sustained (limit %.0f%%) on %s" $verdict $ratio $limit_pct \
-    $::env(POWER_DATABASE)]
+puts [format "%s idle_power: idle is %.1f%% of sustained (limit %.0f%%) on %s with %s" $verdict $ratio $limit_pct \
+    $database $spef]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -15,6 +15,13 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
+Release 1.2 is the signed-off release (run 17). The head carries release 1.3's function:
+release 1.2's STATUS.busy in rtl/ and the testbench, with ID 0x50530003 (doc/plan.rst,
+Release 1.3). No layout has been built from the head yet, so every layout figure in this file
+is release 1.2's or release 1.1's, from the commits that build them (Earlier releases below).
+At the head, `signoff run signoff/plane_setup.toml --only lock,design,bench,mutants,coverage`
+and `--only faults` pass, and so do the project's benches (Release 1.3 below).
+
 Release 1.2 is **signed off** (run 17, [runs/17_release_1_2.rst](runs/17_release_1_2.rst)).
 One `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean checkout (`33565e3`,
 fast-forwarded to `098e473` during the base's route stage, a change that no stage reads)
@@ -90,23 +97,18 @@ after each stage under `build/`, which should be a link to a scratch folder.
 | `make gds`, `make views` | the GDS on the seven-layer stack; the hand-off views (GDS, LEF, Liberty at three corners, netlist with and without physical-only cells, SPEF, SDC of each mode) in build/views |
 | `make check-kit`, `make check-views` | the set-up's files against the kit's (only M8, M9 and their vias may go); the abstract's pins, the timing models against flat timing and a top-level load of both; each has a `-damaged` target |
 | `make clock-report` | clock arrivals per clock and gated group, the tree's buffers and the hold cells, after the tree and at the end |
-| `make signoff` | everything above from a clean checkout, then the whole `signoff` run beside `make checks` and the clock report (`SIGNOFF_FLAGS=--record` records it; hours, outside CI) |
-| `make -f mk/bench.mk bench`, `make -f mk/bench.mk bench-lanes` | the eleven testbench runs at LANES = 3, and at 4 and 5, with the clock-gate checker bound in |
+| `make signoff` | everything above from a clean checkout, then the whole `signoff` run beside `make checks`, `make check-views` and the clock report (`SIGNOFF_FLAGS=--record` records it; hours, outside CI) |
+| `make -f mk/bench.mk bench`, `make -f mk/bench.mk bench-lanes` | the twelve testbench runs at LANES = 3, and at 4 and 5, with the clock-gate checker bound in |
 | `make -f mk/bench.mk bench-random-start`, `bench-clock-gate-damaged`, `bench-macro-idle-damaged` | three runs from random starts for four seeds; the clock-gate checker on three inverted-clock gates, and the idle macro check on three RAMs held enabled, each of which must be caught |
 | `make -f mk/model.mk model-test`, `make recip-check` | the model's self-tests and the exhaustive reciprocal check |
 | `make checks`, `make checks-damaged` | the project's own checks (four-state, SLVT share, idle power, track table, scan shift, spare cells), and each of them on a damaged input, which must fail |
-| `make release` | release/1.1: the abstract, timing models, mode SDCs and spare-cell places from build, with a manifest of every view's checksum (needs a clean checkout; `SECOND_VIEWS=DIR` compares a second build's views) |
+| `make release` | release/1.3 (`RELEASE=` names another): the abstract, timing models, mode SDCs and spare-cell places from build, with a manifest of every view's checksum (needs a clean checkout; `SECOND_VIEWS=DIR` compares a second build's views) |
 | `make spare-cells`, `make spare-cells-damaged` | every spare cell that the tree stage listed is still in the final database, tied and `dont_touch` (also in `make checks`); a copy with one removed must fail |
 | `tests/repro/mirroring_threads.sh` | the tree stage's repair, legalization and `optimize_mirroring` twice from one tree database at eight threads, with the number of distinct results after each step |
-| `make patched`, `make eco-synth`, `make eco-cones` | release 1.2's patched copy of rtl/, tb/ and tests, its synthesis, and what the changed registers read in both netlists |
-| `make eco-bench`, `eco-bench-on-base`, `eco-bench-or-terms` | the patched bench on the patched copy; its new and changed checks on release 1.1's RTL, each of which must fail; the three dropped terms of the new OR, each of which must be caught |
-| `make base-manifest`, `make metal-eco`, `make eco-gds`, `make eco-views`, `make eco-release` | the rebuilt base against release 1.1's manifest; the metal ECO with its rerouted-net list; the patched GDS and mask list; the patched views; release/1.2 |
-| `make eco-checks`, `eco-checks-damaged`, `eco-clock-report`, `eco-check-views` | the project's checks, the spare check on a wrong connection, the clock report and the views' checks on the patched database |
 | `make ci` | the checks of every landing |
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs
-`signoff run signoff/plane_setup.toml --only lock,design,bench,mutants,coverage` beside
-`make patched` and `signoff run signoff/plane_setup_eco.toml --only lock,design,bench`, the flow
+`signoff run signoff/plane_setup.toml --only lock,design,bench,mutants,coverage`, the flow
 through placement, the placed-design checks (unconstrained endpoints, constraints that match
 nothing, macros, supplies), `signoff run --early` on the placed database and the floorplan and
 scan check, also on two damaged copies that it must reject. CI places without the timing-driven
@@ -114,9 +116,9 @@ passes (`PLACE_TIMING_DRIVEN=0`), which take 17 of the placement's 22 minutes an
 that its checks read. Even so CI takes about 20 minutes, the aim (rehearsals on a clean clone
 with an empty HOME: 21 min 52 s at commit `225bffa` on an idle machine, 27 min 12 s at `de9cdad`
 while the machine was finishing run 12's sign-off, 19 min 19 s at `b32a7aa` beside one
-eight-thread build, 18 min 35 s at the release commit `f0e4b53` beside the release run, and 17 min 39 s at
-`a57af3f` with release 1.2's lock, design and bench run beside the base's, on a new machine,
-and 18 min 2 s at `2042c94`, after release 1.2's release commit, beside nothing else).
+eight-thread build, 18 min 35 s at the release commit `f0e4b53` beside the release run, and
+18 min 2 s at `2042c94`, after release 1.2's release commit, with release 1.2's lock, design and
+bench beside the base's; CI_REHEARSAL_LINE).
 
 `LANES` (3 to 5) overrides the lane count and `THREADS` the thread count of every tool, for
 example `make synth LANES=4 THREADS=4`.
@@ -126,6 +128,21 @@ example `make synth LANES=4 THREADS=4`.
 The project needs the `signoff` command, which is the project's sign-off, together with Yosys
 (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3 with
 NumPy. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7` and nothing of it is copied here.
+
+## Earlier releases
+
+Each release is built from its own commit, in a clean checkout with an empty build folder, and
+its release folder stays in `release/` as committed:
+
+| Release | Build | Release run | Folder |
+|---|---|---|---|
+| 1.1 | `git checkout 8e5bf5e`, then `make signoff THREADS=8` (run 14) | `signoff run signoff/plane_setup.toml --release` at `f0e4b53`, which adds the folder and its `[[rebuilt]]` entries, on that build | [release/1.1](release/1.1) |
+| 1.2 | `git checkout 2cc4046`, then `make signoff THREADS=8`, which builds release 1.1's base, compares it with release 1.1's manifest and runs the metal ECO (run 17) | `signoff run signoff/plane_setup_eco.toml --release` at `95995f3` on run 17's build (`2cc4046` changes only a comment of that configuration) | [release/1.2](release/1.2) |
+
+Release 1.2's RTL and test patches (`eco/`), the ECO script (`flow/metal_eco.tcl`), its
+configuration (`signoff/plane_setup_eco.toml`) and make targets (`mk/eco.mk`,
+`mk/eco_bench.mk`) are in `2cc4046` and not at the head, since rtl/ now holds the change and
+the head's base is no longer release 1.1's. Release 1.0 is built as described below.
 
 ## Release 1.0
 
@@ -255,8 +272,8 @@ whose low byte is the revision (doc/interface.rst, Registers). rtl/, tb/ and the
 release 1.1 has them. The RTL and test changes are patches in `eco/` that `make patched`
 applies to a copy, `eco/release_1_2.eco` joins 42 spare gates into the rebuilt final database
 (`flow/metal_eco.tcl`), and `signoff/plane_setup_eco.toml` judges the result under the same
-locked limits. `make signoff` builds release 1.2 and `make signoff-base` runs release 1.1's own
-configuration. The figures below are run 17's, the release build
+locked limits. At `2cc4046`, `make signoff` builds release 1.2 and `make signoff-base` runs
+release 1.1's own configuration. The figures below are run 17's, the release build
 ([runs/17_release_1_2.rst](runs/17_release_1_2.rst), build of `098e473`, release folder from
 `749babf`, release commit `95995f3`), whose base, ECO and views are equal to run 16's to the
 byte ([runs/16_release_1_2_metal_eco.rst](runs/16_release_1_2_metal_eco.rst), the first ECO
@@ -281,14 +298,46 @@ patched bench inside `signoff`. Stock DRC markers per rule equal run 14's but fo
 (1,234 against 1,228, four new V5 vias in the sampled windows); the 88 LIG.LISD.S.7 markers lie
 inside the spare groups' TIELOx1 cells (run 16's record).
 
+## Release 1.3
+
+Release 1.3 is a base-layer release that takes release 1.2's function into the RTL and then
+recovers power and area from the clock tree and the hold repair (doc/plan.rst, Release 1.3).
+Step 1, the fold and the breakdown of release 1.2's final database, is at the head; step 2,
+the recovery, is not started. The figures below are from commit `62d1997` unless the row
+names run 18 ([runs/18_release_1_2_breakdown.rst](runs/18_release_1_2_breakdown.rst)).
+
+| Item | Measured | Target | State |
+|---|---|---|---|
+| rtl/, tb/, tests/unit/, tests/four_state/ against release 1.2's patched copy | equal but for the ID value in four files, the revision comment in `rtl/csr_ahb.sv` and tb/README.rst (`diff -r` against the four patches applied to `2cc4046`) | equal but for the revision and tb/README.rst | met, with the comment line listed |
+| ID | 0x50530003 (`test=config`, `make unit-csr`, `make four-state`) | 0x50530003 | met |
+| `signoff --only lock,design,bench,mutants,coverage` | SIGNOFF PARTIAL with all five passed: lock 2 of 2, bench 16 of 16, mutants 30 of 30 and 20 of 20, lines 98.81%, branches 97.37% | pass | met |
+| `signoff --only faults` | 3 of 3 caught: `busy_without_crossbar` and `busy_without_core_terms` by `test=busy`, `busy_without_tags` by `test=latency` | the three busy faults caught | met |
+| Benches | `bench` 12 of 12 at LANES = 3, `bench-lanes` 24 of 24 at 4 and 5, `bench-random-start` 12 of 12, both damaged bench targets 3 of 3 caught, `make four-state`, `make unit-arith`, `unit-csr`, `unit-csr-fault`, `unit-memory`, `unit-memory-bad` and `make -f mk/model.mk model-test` pass | pass | met |
+| Synthesis of the folded RTL | 88,129 cells (`signoff --only size`; release 1.2's patched synthesis 87,828, release 1.1's 88,243) | counted | given |
+| Power on the extraction (run 18) | release 1.2's final database with its SPEF: 25.022 mW at the workload (clock group 4.597), 3.029 mW at idle (clock group 2.531), 12.1%, against the placement estimates 24.361, 3.660, 2.573 mW and 10.6%; the script fails on a database without its SPEF (`make idle-power-no-extraction-damaged`) | both figures, failure on a missing extraction | met |
+| Breakdown of release 1.2's final database (run 18) | hold cells by stage and by path class with their arrivals, group means under three wire models, extracted wire values per layer, the level under each gate; power by class not measured | every class with its figure | partly met: power by class open |
+| CI | rehearsal at `62d1997` on a clean clone with an empty HOME passed in 36 min 12 s, while the machine ran this record's eight-thread rebuild and its analyses (synthesis alone took 448 s against 189 s idle); not repeated after the later commits, which add make files and scripts that CI parses but does not run | passes, about 20 minutes | passes; time over the aim on a loaded machine |
+
 ## Open
 
 [signoff/pending](signoff/pending) holds release 1.1's three missed targets as the project's own
 rows, each with its figure. Known weaknesses:
 
-- The patched testbench has two new checks that release 1.1's RTL passes as well (the first
-  STATUS read after `hresetn`, which both releases clear, and busy with a triangle head in
-  staging, which catches the loss of the older terms).
+- Shift mode as constrained: with `scan_en` held at 1, OpenSTA disables the clock gates'
+  CLK to GCLK arc, so 20,238 of 20,607 register clock pins get no clock in the project's
+  shift-mode analysis and 1,972 of 2,049 hold cells lie on no constrained path there (run 18).
+  Func mode times the SI pins too, so the scan hops' hold is covered there, but sign-off's own
+  shift-mode figures were not examined for the same effect.
+- Release 1.2's standard-cell power by class (tree buffers, gates, register clock pins, hold
+  cells, the rest, leakage) and each gate level's share of the clock group were not measured
+  in run 18 (no script for it is committed yet).
+- No layout has been built from the head's RTL (release 1.3, step 1), so `make signoff` at the
+  head has not been run, and none of the layout figures here are release 1.3's. Step 2 (the
+  recovery of doc/plan.rst, Release 1.3) is not started: review rows H2 and H3 and the second
+  half of H1 (the folded tb/ locked) are open.
+- The testbench has two busy checks that release 1.1's RTL passes as well (the first STATUS
+  read after `hresetn`, which both releases clear, and busy with a triangle head in staging,
+  which catches the loss of the older terms).
 - Release 1.1 misses three of its own targets (Release 1.1 above): the `clk` register spread
   after the tree, 138.5 ps against 100 (94.5 ps at the end meets it); the gated groups' means,
   87.9 ps apart against 60; and the hold buffers and HB cells, 2.2% of the standard cells
@@ -311,7 +360,10 @@ rows, each with its figure. Known weaknesses:
 - Which merged FMA sum bits the `rtl` check pairs by itself changes with the netlist: release
   1.1's configuration lists all four FMAs under `[[retimed]]`, and release 1.2's only the
   lanes' three, since with the triangle-constant FMA listed its points were left to random runs
-  that cannot reach it (run 16). A later netlist may need the list set again.
+  that cannot reach it (run 16). `signoff/plane_setup.toml` still lists release 1.1's four, and
+  `rtl` runs only on a final netlist, so the list is to be set on release 1.3's first one.
+- [runs/signoff.csv](runs/signoff.csv) holds release 1.2's record (run 17), so the first
+  recorded run at the head compares release 1.3 against release 1.2's figures.
 - `optimize_mirroring` flipped a different few cells from one input in different sessions, at
   eight threads (`tests/repro/mirroring_threads.sh`: 2 distinct results of 2) and, within a full
   placement stage, at one. The cause inside the tool was not traced; the flow leaves the step
