@@ -178,10 +178,40 @@ it, and the script failed as it must:
 
    FAIL idle_power: no extraction build/checks/damaged/no_extraction/plane_setup.spef beside build/checks/damaged/no_extraction/plane_setup.odb
 
+Power by class
+--------------
+
+``make power-breakdown`` on the same database, SPEF and dumps (typical corner, 750 s). Each
+cell goes to the first class that fits (ICG master, then HB master or a ``hold`` name, then a
+clock net on its output, then the rest). Classes a to e are dynamic power and f is all the
+leakage. The registers' clock-pin power is their internal power measured again with every pin
+off the clock network at zero activity, and is taken out of e. The classes sum to the
+standard-cell totals above within 0.003% in both windows.
+
+==========================================  =================  ================
+Class                                       Workload (mW)      Idle (mW)
+==========================================  =================  ================
+a, tree buffers and inverters (1,663)       4.352 (17.4%)      2.337 (77.1%)
+b, clock gates (433)                        0.235 (0.9%)       0.184 (6.1%)
+c, registers' clock pins (20,597)           3.599 (14.4%)      0.391 (12.9%)
+d, hold cells (2,049)                       0.049 (0.2%)       0.000
+e, the other cells                          16.689 (66.7%)     0.002 (0.1%)
+f, leakage of every standard cell           0.100 (0.4%)       0.115 (3.8%)
+==========================================  =================  ================
+
+OpenSTA's clock group is exactly a and b with their leakage (4.597 mW at the workload, 2.531 at
+idle), so the registers' clock pins lie outside it. The ungated trunk from the port to the 433
+gates (320 buffers) takes 2.324 mW in both windows, 92% of the idle clock group, because its
+pins take the clock's activity from the SDC. Each gate's level (the gate, its buffers and its
+registers' clock pins) is a row of ``build/breakdown/power/gate_levels.tsv``. Level power at the
+workload runs from 0.0004 to 0.963 mW, with a median of 0.0012 mW. The three lane gates take
+0.94 to 0.96 mW each, about 7.5% of the clock group apiece.
+
+The hold cells cost little power (0.049 mW), so their recovery is an area item. At idle the
+trunk, not the word gates' levels, is what the clock group spends.
+
 Not done
 --------
 
-Standard-cell power by class (tree buffers, gates, the registers' clock pins, hold cells, the
-rest, leakage) and each gate level's share of the clock group were not measured, so that part
-of the breakdown is open. The folded RTL has no layout, and the CI rehearsal at ``62d1997``
+The shift-mode finding under Hold cells was not taken further. The folded RTL has no layout, and the CI rehearsal at ``62d1997``
 (36 min 12 s on the loaded machine) was not repeated after the later commits.

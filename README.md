@@ -315,7 +315,7 @@ names run 18 ([runs/18_release_1_2_breakdown.rst](runs/18_release_1_2_breakdown.
 | Benches | `bench` 12 of 12 at LANES = 3, `bench-lanes` 24 of 24 at 4 and 5, `bench-random-start` 12 of 12, both damaged bench targets 3 of 3 caught, `make four-state`, `make unit-arith`, `unit-csr`, `unit-csr-fault`, `unit-memory`, `unit-memory-bad` and `make -f mk/model.mk model-test` pass | pass | met |
 | Synthesis of the folded RTL | 88,129 cells (`signoff --only size`; release 1.2's patched synthesis 87,828, release 1.1's 88,243) | counted | given |
 | Power on the extraction (run 18) | release 1.2's final database with its SPEF: 25.022 mW at the workload (clock group 4.597), 3.029 mW at idle (clock group 2.531), 12.1%, against the placement estimates 24.361, 3.660, 2.573 mW and 10.6%; the script fails on a database without its SPEF (`make idle-power-no-extraction-damaged`) | both figures, failure on a missing extraction | met |
-| Breakdown of release 1.2's final database (run 18) | hold cells by stage and by path class with their arrivals, group means under three wire models, extracted wire values per layer, the level under each gate; power by class not measured | every class with its figure | partly met: power by class open |
+| Breakdown of release 1.2's final database (run 18) | hold cells by stage and by path class with their arrivals, group means under three wire models, extracted wire values per layer, the level under each gate; standard-cell power by class (tree buffers 4.352 mW at the workload and 2.337 at idle, gates 0.235 and 0.184, register clock pins 3.599 and 0.391, hold cells 0.049 and 0.000, the rest 16.689 and 0.002, leakage 0.100 and 0.115) and each gate level's power | every class with its figure | met |
 | CI | rehearsal at `62d1997` on a clean clone with an empty HOME passed in 36 min 12 s, while the machine ran this record's eight-thread rebuild and its analyses (synthesis alone took 448 s against 189 s idle); not repeated after the later commits, which add make files and scripts that CI parses but does not run | passes, about 20 minutes | passes; time over the aim on a loaded machine |
 
 ## Open
@@ -328,9 +328,9 @@ rows, each with its figure. Known weaknesses:
   shift-mode analysis and 1,972 of 2,049 hold cells lie on no constrained path there (run 18).
   Func mode times the SI pins too, so the scan hops' hold is covered there, but sign-off's own
   shift-mode figures were not examined for the same effect.
-- Release 1.2's standard-cell power by class (tree buffers, gates, register clock pins, hold
-  cells, the rest, leakage) and each gate level's share of the clock group were not measured
-  in run 18 (no script for it is committed yet).
+- `make idle-power` now fails on a placed database, which has no SPEF, so `make checks` before
+  routing fails at idle power. The clocks are now propagated in the idle check, which the
+  placement estimates of earlier runs left ideal.
 - No layout has been built from the head's RTL (release 1.3, step 1), so `make signoff` at the
   head has not been run, and none of the layout figures here are release 1.3's. Step 2 (the
   recovery of doc/plan.rst, Release 1.3) is not started: review rows H2 and H3 and the second
