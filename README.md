@@ -118,7 +118,9 @@ with an empty HOME: 21 min 52 s at commit `225bffa` on an idle machine, 27 min 1
 while the machine was finishing run 12's sign-off, 19 min 19 s at `b32a7aa` beside one
 eight-thread build, 18 min 35 s at the release commit `f0e4b53` beside the release run, and
 18 min 2 s at `2042c94`, after release 1.2's release commit, with release 1.2's lock, design and
-bench beside the base's; CI_REHEARSAL_LINE).
+bench beside the base's). At release 1.3's fold the rehearsals took 36 min 12 s at `62d1997` and
+31 min 2 s at `5404f14`, both on a machine busy with other runs, so the 20 minutes were not
+shown again.
 
 `LANES` (3 to 5) overrides the lane count and `THREADS` the thread count of every tool, for
 example `make synth LANES=4 THREADS=4`.
@@ -316,7 +318,7 @@ names run 18 ([runs/18_release_1_2_breakdown.rst](runs/18_release_1_2_breakdown.
 | Synthesis of the folded RTL | 88,129 cells (`signoff --only size`; release 1.2's patched synthesis 87,828, release 1.1's 88,243) | counted | given |
 | Power on the extraction (run 18) | release 1.2's final database with its SPEF: 25.022 mW at the workload (clock group 4.597), 3.029 mW at idle (clock group 2.531), 12.1%, against the placement estimates 24.361, 3.660, 2.573 mW and 10.6%; the script fails on a database without its SPEF (`make idle-power-no-extraction-damaged`) | both figures, failure on a missing extraction | met |
 | Breakdown of release 1.2's final database (run 18) | hold cells by stage and by path class with their arrivals, group means under three wire models, extracted wire values per layer, the level under each gate; standard-cell power by class (tree buffers 4.352 mW at the workload and 2.337 at idle, gates 0.235 and 0.184, register clock pins 3.599 and 0.391, hold cells 0.049 and 0.000, the rest 16.689 and 0.002, leakage 0.100 and 0.115) and each gate level's power | every class with its figure | met |
-| CI | rehearsal at `62d1997` on a clean clone with an empty HOME passed in 36 min 12 s, while the machine ran this record's eight-thread rebuild and its analyses (synthesis alone took 448 s against 189 s idle); not repeated after the later commits, which add make files and scripts that CI parses but does not run | passes, about 20 minutes | passes; time over the aim on a loaded machine |
+| CI | rehearsals on a clean clone with an empty HOME passed: 36 min 12 s at `62d1997`, while the machine ran this record's eight-thread rebuild and its analyses (synthesis alone took 448 s against 189 s idle), and 31 min 2 s at `5404f14` beside the power breakdown; `b9e134e` adds only a make file and a script that CI parses but does not run | passes, about 20 minutes | passes; time over the aim on a loaded machine |
 
 ## Open
 
