@@ -308,8 +308,8 @@ STATUS.busy    staging, triangle-constant  also the crossbar's queue entries, cr
                                            while STATUS.core_ready reads 1
 =============  ==========================  ====================================================
 
-A power manager that stops ``clk`` when the unit reads idle should wait for busy low with
-core_ready high. Software can tell the metal revision from the base layers by ID[7:0].
+A power manager that stops ``clk`` follows the rule in the interface document (Registers).
+Software can tell the metal revision from the base layers by ID[7:0].
 
 The change uses 42 spare gates from 15 groups (groups 0 to 2, 6 to 9, 12 to 14, 19, 20, 24, 25
 and 30), and 450 spares stay on their ties. Release 1.2 changes 11 of the GDS layers against

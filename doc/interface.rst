@@ -80,7 +80,7 @@ AHB-Lite slave (south edge)
 Port               Dir   Width  Description
 =================  ====  =====  ==========================================================
 ``ahb_sel``        in    1      HSEL
-``ahb_addr``       in    12     HADDR, byte address
+``ahb_addr``       in    12     HADDR, byte address, bits 1:0 ignored
 ``ahb_trans``      in    2      HTRANS, NONSEQ (2) and SEQ (3) are transfers
 ``ahb_write``      in    1      HWRITE
 ``ahb_size``       in    3      HSIZE, every access is taken as a word access
@@ -191,6 +191,9 @@ request order. Without contention the plane is valid at most five cycles after t
 request was accepted: a request accepted in cycle t gives ``ipn_plane_valid`` in cycle
 t + 5 or earlier, with the port's output FIFO empty. The design takes exactly five cycles. A
 port holds up to four planes and three queued requests, so it sustains one plane a cycle.
+An interpolator must take its planes without waiting for a later record. Otherwise
+draining tags can wait on requests queued behind its full FIFO while it waits for a record
+that needs one of those tags, and the unit stops for good.
 
 A release is legal when the tag is ANNOUNCED in the cycle of the release. The tag then
 drains and becomes FREE when every legal request accepted for it has read its bank. An
@@ -213,7 +216,9 @@ Release in the cycle of the record transfer   Illegal (the tag is not yet ANNOUN
 Release of a tag that is not ANNOUNCED        Illegal, counted, ignored
 CONTROL write while a triangle is in flight   Applied once the triangle's last beat has been
                                               taken, so every triangle is processed under one
-                                              configuration
+                                              configuration. tag_limit governs every
+                                              allocation after the core applies it, also of
+                                              triangles staged before
 A transfer while its domain is in reset       Core ports: valid and ready are low, so none
                                               happens. AHB: ignored, HREADYOUT stays high
 ============================================  ==============================================
@@ -231,8 +236,8 @@ Offset   Name             Access  Reset        Fields
 0x004    LANES            RO      LANES        [2:0] number of setup lanes
 0x008    CONTROL          RW      0x00002001   [0] enable, [13:8] tag_limit
 0x00C    STATUS           RO      0            [0] core_ready, [1] busy, [13:8] tags_in_use
-0x010    TRIANGLES        RO      0            Records issued
-0x014    DEGENERATE       RO      0            Degenerate records issued
+0x010    TRIANGLES        RO      0            Records taken
+0x014    DEGENERATE       RO      0            Degenerate records taken
 0x018    FORMAT_ERRORS    RO      0            Triangles dropped at the stream
 0x01C    REQUEST_ERRORS   RO      0            Illegal plane requests
 0x020    RELEASE_ERRORS   RO      0            Illegal releases
@@ -240,20 +245,34 @@ Offset   Name             Access  Reset        Fields
 
 CONTROL.enable set to 0 keeps ``vtx_ready`` low at the next header, and the triangle in
 progress completes. CONTROL.tag_limit bounds the tags out of the FREE state; 0 and values
-above 32 act as 32. STATUS.core_ready is high once the core is out of reset and has
-applied a configuration. STATUS.tags_in_use counts the tags that are not FREE. The counters
-wrap at 2^32 and are cleared only by ``rst_n``.
+above 32 act as 32. Other bits read as zero, and writes to them are ignored.
+STATUS.core_ready is high once the core is out of reset and has applied a configuration.
+STATUS.tags_in_use counts the tags that are not FREE. The counters wrap at 2^32 and are
+cleared only by ``rst_n``. A dropped triangle is counted in FORMAT_ERRORS when the staging
+writer takes the beat that decides the drop, which waits while no staging half is free.
+
+Counters and status are kept in the core domain and copied to the fabric side over and
+over, so a read shows the core as it was up to 11 ``hclk`` cycles before its address phase
+began. CONTROL is sent to the core after every write, after ``hresetn`` ends and after the
+core leaves reset. After ``rst_n`` ends, ``vtx_ready`` stays low until the core has
+received this copy. A write reaches the core, and is applied if the vertex stream is
+between triangles, within 13 ``hclk`` cycles after its address phase began. Otherwise it
+is applied once the triangle's last beat has been taken.
 
 STATUS.busy is high while a triangle is in staging, in the triangle-constant unit, in the
 lanes or in the record queue, while the crossbar holds an accepted request or a plane that
 its port has not taken (a queue entry, a credit in use or an output entry), and while any
-tag is out of FREE. So busy low with core_ready high means that the unit holds no work: a
-power manager that stops ``clk`` once the unit reads idle leaves no accepted request, no
-undelivered plane and no announced tag inside it, and no interpolator waits on a plane
-that only a running clock could deliver. Busy is defined only while STATUS.core_ready reads
-1. After a fabric reset both read 0 until the first copy from the core, about 13 ``hclk``
-cycles later, even with work inside. Busy falls at most one copy after the last plane is
-taken and the last tag released, which is about 16 ``hclk`` cycles.
+tag is out of FREE. Busy is defined only while STATUS.core_ready reads 1. After a fabric
+reset both read 0 until the first copy from the core, about 13 ``hclk`` cycles later, even
+with work inside. A power manager may stop ``clk`` after a read that shows busy low with
+core_ready high if no beat, request or release was accepted in the 11 ``hclk`` cycles
+before that read's address phase began, and if ``vtx_valid``, every ``ipn_req_valid`` and
+``ip_release_valid`` stay low from the start of that read until ``clk`` runs again. The
+unit then holds no triangle, no accepted request, no undelivered plane and no tag out of
+FREE. A read alone is not enough, because a transfer accepted shortly before it may not
+show in it yet. The unit has no clock request, so ``clk`` must run again before any of
+those inputs rises. A CONTROL write made while ``clk`` is stopped is applied after the
+restart.
 
 The ID register's low byte is the revision, which changes with every new set of masks.
 A driver that reads revision 0x01 must not take busy low as a sign that the crossbar is
@@ -266,12 +285,6 @@ Revision  ID          Releases                              STATUS.busy covers
 0x02      0x50530002  1.2, metal change of those layers     the above, the crossbar and the tags
 0x03      0x50530003  1.3, second base layers               the above, the crossbar and the tags
 ========  ==========  ====================================  ===================================
-
-Counters and status are kept in the core domain and copied to the fabric side
-continuously, so a read returns a value at most about 16 ``hclk`` cycles old. CONTROL is
-sent to the core after every write, after ``hresetn`` ends and after the core leaves reset,
-and the core applies it between triangles. After ``rst_n`` ends, ``vtx_ready`` stays low
-until the core has received this copy.
 
 Resets
 ------

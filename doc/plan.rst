@@ -143,7 +143,8 @@ Each triangle is written into one 64-entry half of a ``sram_128x64``, and the ha
 used in the order A0, B0, A1, B1, so consecutive triangles alternate between the two
 macros. Beat j of vertex v goes to address half * 64 + v P + j. The read-out to the lanes
 has priority over the stream. The stream writes only into a free half of a macro that is
-not being read in that cycle, and ``vtx_ready`` is low while no such half exists.
+not being read in that cycle. While no such half exists the writer holds the next header
+and up to two beats, and ``vtx_ready`` is then low.
 
 The read-out walks a staged triangle in pair-major order (beat j of vertices 0, 1 and 2,
 then j + 1), so the vertex positions come in the first three beats and the q values in the
@@ -496,9 +497,10 @@ Release 1.2
 Release 1.2 changes two things through metal and via layers alone, on release 1.1's base
 layers. STATUS.busy also covers the crossbar and the tags, and the ID register reads
 0x50530002, whose low byte is the revision (interface document, Registers). A power manager
-that stops ``clk`` once the unit reads idle must not leave accepted requests, undelivered
-planes or announced tags inside it. In release 1.1 busy read 0 in those cases, and an
-interpolator could then wait for a plane that only a running clock would deliver.
+that stops ``clk`` must not leave accepted requests, undelivered planes or announced tags
+inside it. In release 1.1 busy read 0 in those cases, and an interpolator could then wait
+for a plane that only a running clock would deliver. The interface document (Registers)
+gives the conditions under which a read of busy allows the clock to stop.
 
 Every cell, its place and orientation, the fillers, decaps and taps, the tree, the chains,
 the ports, the pin order, the outline and the timing budgets stay as release 1.1 has them.

@@ -353,8 +353,8 @@ module plane_setup #(
     .busy          (crossbar_busy)
   );
 
-  // STATUS.busy covers staging, the lanes, the record queue, work held in the crossbar and every tag out of FREE,
-  // so that busy low with core_ready high means that the core clock can stop with no work left inside.
+  // STATUS.busy covers staging, the lanes, the record queue, work held in the crossbar and every tag out of FREE.
+  // A read shows it as of the last snapshot, so a transfer accepted shortly before the read may not show yet.
   assign core_busy = stage_busy | constants_busy | (|lane_busy) | store_busy | crossbar_busy | (tags_in_use != 6'd0);
 
   csr_ahb #(

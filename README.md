@@ -268,9 +268,9 @@ machine or at another thread count was not made.
 ## Release 1.2
 
 Release 1.2 is a metal-only change on release 1.1's base layers (doc/plan.rst, Release 1.2).
-STATUS.busy also covers work held in the crossbar and every tag out of FREE, so that busy low
-with core_ready high means that `clk` can stop with no work inside, and ID reads 0x50530002,
-whose low byte is the revision (doc/interface.rst, Registers). rtl/, tb/ and the flow stay as
+STATUS.busy also covers work held in the crossbar and every tag out of FREE, so that a power
+manager can stop `clk` with no work inside under the rule in doc/interface.rst (Registers), and
+ID reads 0x50530002, whose low byte is the revision. rtl/, tb/ and the flow stay as
 release 1.1 has them. The RTL and test changes are patches in `eco/` that `make patched`
 applies to a copy, `eco/release_1_2.eco` joins 42 spare gates into the rebuilt final database
 (`flow/metal_eco.tcl`), and `signoff/plane_setup_eco.toml` judges the result under the same
