@@ -200,3 +200,65 @@ proc sweep_buffers {clock} {
     }
     return $removed
 }
+
+# Worst slew at a clock net's sinks, in the current estimate or extraction
+proc clock_sink_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
+            -filter "name == [[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# A clock net driven by a buffer is cut in two along the longer side of its sinks' box. The
+# driver keeps the lower half and moves to its centre, and a buffer of the same size, fed from
+# the driver's input, takes the other, so that every sink keeps its number of levels. Returns
+# the new buffer, or NULL for a net without a buffer driver or with fewer than two sinks. New
+# names go on from the global split_index.
+proc split_clock_net {net} {
+    global split_index
+    if {![info exists split_index]} { set split_index 0 }
+    set block [ord::get_db_block]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} { return NULL }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] < 2} { return NULL }
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set kept [lrange $sinks 0 [expr {$half - 1}]]
+    set moved [lrange $sinks $half end]
+
+    while {[$block findInst clock_split_$split_index] ne "NULL"} { incr split_index }
+    set buffer [odb::dbInst_create $block [$driver getMaster] clock_split_$split_index]
+    set split_net [odb::dbNet_create $block clock_split_net_$split_index]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $split_net
+    foreach sink $moved {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $split_net
+    }
+    foreach part [list $kept $moved] inst [list $driver $buffer] {
+        set sum_x 0
+        set sum_y 0
+        foreach sink $part {
+            incr sum_x [lindex $sink 1]
+            incr sum_y [lindex $sink 2]
+        }
+        $inst setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+        $inst setPlacementStatus PLACED
+    }
+    return $buffer
+}

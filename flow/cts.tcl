@@ -375,6 +375,41 @@ read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# Slow tree nets
+# The tree builder times its nets with ideal clocks. With the tree built, some of its upper nets
+# reach far-apart buffers from one driver, and their far sinks then see several times the slew
+# of a leaf. Every clock net below the port whose sinks see more than 100 ps at the slow corner
+# is split in two (split_clock_net), which keeps each sink's number of levels, in rounds
+# until none is left.
+set tree_slew 100.0
+set tree_splits 0
+set tree_worst_before 0.0
+for {set tree_round 1} {$tree_round <= 6} {incr tree_round} {
+    set slow_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+        set slew [clock_sink_slew $net]
+        if {$tree_round == 1} { set tree_worst_before [expr {max($tree_worst_before, $slew)}] }
+        if {$slew > $tree_slew} { lappend slow_nets $net }
+    }
+    if {![llength $slow_nets]} break
+    foreach net $slow_nets {
+        if {[split_clock_net $net] ne "NULL"} { incr tree_splits }
+    }
+    estimate_parasitics -placement
+}
+set tree_worst_after 0.0
+set tree_slow_left 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set slew [clock_sink_slew $net]
+    set tree_worst_after [expr {max($tree_worst_after, $slew)}]
+    if {$slew > $tree_slew} { incr tree_slow_left }
+}
+set tree_slew_report [format "tree nets over %.0f ps of sink slew split: %d splits, worst %.1f ps before and %.1f ps after, %d nets still over" \
+    $tree_slew $tree_splits $tree_worst_before $tree_worst_after $tree_slow_left]
+puts $tree_slew_report
+
 # Group balancing
 # The tree builder balances the gates' clock pins by its own estimate of the subtrees below
 # them, and in run 10 that put the big gated groups (the triangle unit's FMA, 357 registers)
@@ -384,6 +419,18 @@ estimate_parasitics -placement
 # it, where that buffer is no slower than the head is late plus 20 ps and stands within 30 um.
 # A late head that cannot move up goes to a nearby net of the ungated tree that reaches it
 # earlier, two such heads a net at most.
+# Every head that moves adds its clock pin to a net that feeds other branches, and a round
+# judges all heads on the estimate made before it. So a head joins a net only while that net's
+# sinks see at most 60 ps at the slow corner in the last estimate, and a net takes at most two
+# heads a round.
+set join_slew 60.0
+proc may_join {net} {
+    upvar 1 joined joined slews slews join_slew join_slew
+    set name [$net getName]
+    if {[dict exists $joined $name] && [dict get $joined $name] >= 2} { return 0 }
+    if {![dict exists $slews $name]} { dict set slews $name [clock_sink_slew $net] }
+    expr {[dict get $slews $name] <= $join_slew}
+}
 set groups [clock_groups clk]
 set balance_report [list "before balancing: [lindex [group_summary $groups] 0]"]
 set all_arrivals {}
@@ -397,6 +444,8 @@ for {set round 1} {$round <= 8} {incr round} {
     set moves 0
     set delays 0
     set taps {}
+    set joined [dict create]
+    set slews [dict create]
     dict for {head arrivals} [clock_groups clk] {
         set shift [expr {$balance_target - [mean $arrivals]}]
         set input [head_input $head]
@@ -413,9 +462,10 @@ for {set round 1} {$round <= 8} {incr round} {
             set upper_driver [net_driver $upper]
             set step [expr {[pin_arrival $input] - [pin_arrival [$driver findITerm A]]}]
             if {[llength [$upper getBTerms]] == 0 && $upper_driver ne "NULL" && $step <= 20 - $shift
-                && [distance_um $head $upper_driver] <= 30} {
+                && [distance_um $head $upper_driver] <= 30 && [may_join $upper]} {
                 $input disconnect
                 $input connect $upper
+                dict incr joined [$upper getName]
                 incr hops
                 continue
             }
@@ -433,12 +483,15 @@ for {set round 1} {$round <= 8} {incr round} {
             if {[dict exists $tap_loads [$net getName]] && [dict get $tap_loads [$net getName]] >= 2} continue
             set gap [expr {$wanted - $arrival - 0.25 * [ord::dbu_to_microns $distance]}]
             if {$gap < -10} continue
-            if {$best eq "" || $gap < [lindex $best 1]} { set best [list $net $gap] }
+            if {$best ne "" && $gap >= [lindex $best 1]} continue
+            if {![may_join $net]} continue
+            set best [list $net $gap]
         }
         if {$best eq "" || [lindex $best 1] > -$shift - 10} continue
         $input disconnect
         $input connect [lindex $best 0]
         dict incr tap_loads [[lindex $best 0] getName]
+        dict incr joined [[lindex $best 0] getName]
         incr moves
     }
     estimate_parasitics -placement
@@ -638,6 +691,7 @@ puts $file $collapse_report
 puts $file $centre_report
 puts $file $scan_report
 puts $file $spare_report
+puts $file $tree_slew_report
 puts $file [join $balance_report "\n"]
 puts $file $port_report
 foreach corner {slow fast} {
@@ -733,6 +787,24 @@ foreach pin [all_registers -clock_pins] {
 puts $file "HB cells: $hb_before before the hold repair, [hb_cells] after it"
 puts $file $upsize_report
 puts $file [format "clock slew at registers: worst %.1f ps at %s, %d pins over 50 ps" $worst_slew $worst_pin $slow_pins]
+# Clock slew at the clock gates' and tree buffers' inputs, against the tree nets' 100 ps
+set worst_slew 0.0
+set worst_pin ""
+set slow_pins 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![regexp {^(ICG|BUF)} [[[$iterm getInst] getMaster] getName]]} continue
+        set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin [get_full_name $pin]
+        }
+        if {$slew > $tree_slew} { incr slow_pins }
+    }
+}
+puts $file [format "clock slew at gate and buffer inputs: worst %.1f ps at %s, %d pins over %.0f ps" $worst_slew $worst_pin $slow_pins $tree_slew]
 set buffers 0
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue

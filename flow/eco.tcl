@@ -106,6 +106,38 @@ foreach entry $slow_clocks {
 }
 puts $file "before, clock pins over $clock_slew_limit ps of slew: $clock_slew_pins"
 if {$clock_slew_pins > 0} { incr misses }
+
+# Clock gates' and tree buffers' clock inputs
+# Sign-off holds these pins to the cells' 320 ps, at every corner, and read 3% more at the fast
+# corner than at the slow one on a tree net's gates. The tree stage splits tree nets over 100 ps
+# on its estimate; a clock net on which a gate's or buffer's input sees more than 150 ps at the
+# slow corner here is split too.
+set tree_slew_limit 150.0
+proc slow_tree_nets {limit} {
+    set result {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+        set slews {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![regexp {^(ICG|BUF)} [[[$iterm getInst] getMaster] getName]]} continue
+            set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+            set slew [get_property $pin slew_max]
+            if {$slew > $limit} { lappend slews $slew }
+        }
+        if {[llength $slews]} { lappend result [list $net [tcl::mathfunc::max {*}$slews] [llength $slews]] }
+    }
+    return $result
+}
+set tree_slew_pins 0
+set slow_names [lmap entry $slow_clocks {[lindex $entry 0] getName}]
+foreach entry [slow_tree_nets $tree_slew_limit] {
+    lassign $entry net worst count
+    incr tree_slew_pins $count
+    puts $file [format "before, clock net %s: %d gate and buffer inputs over %.0f ps, worst %.1f ps" [$net getName] $count $tree_slew_limit $worst]
+    if {[$net getName] ni $slow_names} { lappend slow_clocks $entry }
+}
+puts $file "before, gate and buffer clock inputs over $tree_slew_limit ps of slew: $tree_slew_pins"
+if {$tree_slew_pins > 0} { incr misses }
 close $file
 
 if {$misses == 0} {
@@ -227,8 +259,7 @@ dict for {net_name insts} $early_nets {
 puts "port registers: $port_moved moved to an earlier clock net, $port_buffers buffers in front of early ones"
 
 # Clock nets over the slew limit
-# Each is cut in two along the longer side of its sinks' box. The driver keeps the lower half and
-# moves to its centre, and a buffer of the same size, fed from the driver's input, takes the other.
+# Each is split in two (split_clock_net).
 set relocated [dict create]
 set clock_splits 0
 # Names go on from those of earlier rounds.
@@ -240,42 +271,7 @@ foreach entry $slow_clocks {
         puts "clock net [$net getName] has no buffer driver and is left as it is"
         continue
     }
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lassign [[$iterm getInst] getLocation] x y
-        lappend sinks [list $iterm $x $y]
-    }
-    if {[llength $sinks] < 2} continue
-    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
-    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-    set sinks [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sinks] / 2}]
-    set kept [lrange $sinks 0 [expr {$half - 1}]]
-    set moved [lrange $sinks $half end]
-
-    while {[$block findInst clock_split_$split_index] ne "NULL"} { incr split_index }
-    set buffer [odb::dbInst_create $block [$driver getMaster] clock_split_$split_index]
-    set split_net [odb::dbNet_create $block clock_split_net_$split_index]
-    $split_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-    [$buffer findITerm Y] connect $split_net
-    foreach sink $moved {
-        set iterm [lindex $sink 0]
-        $iterm disconnect
-        $iterm connect $split_net
-    }
-    foreach part [list $kept $moved] inst [list $driver $buffer] {
-        set sum_x 0
-        set sum_y 0
-        foreach sink $part {
-            incr sum_x [lindex $sink 1]
-            incr sum_y [lindex $sink 2]
-        }
-        $inst setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
-        $inst setPlacementStatus PLACED
-    }
+    if {[split_clock_net $net] eq "NULL"} continue
     dict set relocated [$driver getName] 1
     incr clock_splits
 }
@@ -604,6 +600,11 @@ foreach entry [slow_clock_nets $clock_slew_limit] {
     incr clock_slew_pins [lindex $entry 2]
 }
 puts $file "after, clock pins over $clock_slew_limit ps of slew: $clock_slew_pins"
+set tree_slew_pins 0
+foreach entry [slow_tree_nets $tree_slew_limit] {
+    incr tree_slew_pins [lindex $entry 2]
+}
+puts $file "after, gate and buffer clock inputs over $tree_slew_limit ps of slew: $tree_slew_pins"
 puts $file "port registers moved: $port_moved, buffers in front of early ones: $port_buffers, clock nets split: $clock_splits"
 puts $file "hold delay cells added by hand: $mends, rerouted nets: $changed, neighbour nets unrouted: $neighbours, routes again after DRT-1231: $access_retries, after router markers: $marker_retries, every signal net routed again: [expr {$full_reroute ? "yes" : "no"}], detailed route markers: $markers"
 puts $file [format "run time: repair %d s, detailed route %d s" $repair_seconds $detailed_seconds]
@@ -615,5 +616,6 @@ foreach corner {slow fast} {
 if {abs($port_worst) > $port_limit} { incr misses_after }
 if {[regexp -all {\(VIOLATED\)} $slew_text] > 0} { incr misses_after }
 if {$clock_slew_pins > 0} { incr misses_after }
+if {$tree_slew_pins > 0} { incr misses_after }
 puts $file "misses after: $misses_after"
 close $file
