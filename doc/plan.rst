@@ -370,9 +370,19 @@ group means over 127 ps. Three things are done about it.
   BUFx2 in front of it, about 37 ps at the slow corner. A head more than 20 ps late moves up
   past the buffer that drives it, where that buffer is no slower than the head is late plus
   20 ps and stands within 30 um, or else to a nearby net of the ungated tree that reaches it
-  earlier. A register left on a leaf buffer of its own gets BUFx2s in front of it, because one
-  BUFx4 with one load comes up to 70 ps before a leaf of thirty. Buffers left without loads are
-  removed.
+  earlier. A head joins a net only while that net's sinks see at most 60 ps of slew at the
+  slow corner in the last estimate, and a net takes at most two heads a round, since each head
+  adds its clock pin to a net that feeds other branches and a round judges every head on the
+  estimate made before it. A register left on a leaf buffer of its own gets BUFx2s in front of
+  it, because one BUFx4 with one load comes up to 70 ps before a leaf of thirty. Buffers left
+  without loads are removed.
+* Slow tree nets. The tree builder times its nets with ideal clocks, and with the tree built
+  some of its upper nets reach buffers far apart from one driver, so that their far sinks see
+  several times a leaf's slew. Before the balancing, every clock net below the port whose sinks
+  see more than 100 ps at the slow corner is cut in two along the longer side of its sinks, the
+  driver keeping one half and a buffer of the same size, fed from the driver's input, taking
+  the other, so that every sink keeps its number of levels. This repeats until no such net is
+  left. The stage's report gives the worst slew at the gates' and tree buffers' inputs.
 
 The tree builder's own options for this (``-balance_levels``, ``-delay_buffer_derate``,
 ``-no_insertion_delay``) were tried first at the tree stage and changed nothing or made the
@@ -409,7 +419,9 @@ slow corner is cut in two along the longer side of its sinks, with a second buff
 same size for one half. Sign-off's limit is 60 ps at the typical corner, and the slow corner
 reads 7 to 21% higher on such pins. The slew on these nets comes from the wire's resistance
 (run 12: a 25 ps edge at the BUFx12 and 73 ps at its far flops), so a larger driver would not
-help. The split buffers land among dense flops, where the router could not clear its markers
+help. A clock net on which a clock gate's or tree buffer's input sees more than 150 ps at the
+slow corner is cut the same way; sign-off holds those pins to the cells' 320 ps at every
+corner. The split buffers land among dense flops, where the router could not clear its markers
 with the old wires in place, so a first round that splits routes every signal net again from
 the global route's guides. The stage runs again on its own routed database and extraction
 while a round ends with a miss, and later rounds route only the nets they touch (run 13).

@@ -25,6 +25,7 @@ Run  Commit    Stage reached        WNS     TNS        Hold    Overflow  DRC    
 16   fdc78ea   metal ECO, signoff   +26.0   0          +8.9    0         0      37,036      `16_release_1_2_metal_eco.rst`
 17   098e473   release 1.2, PASS    +26.0   0          +8.9    0         0      37,036      `17_release_1_2.rst`
 18   2cc4046   rebuild, breakdown   +26.0   0          +8.9    0         0      37,036      `18_release_1_2_breakdown.rst`
+19   e0b5e71   ECO round 1 of 3     +21.8   0          -2.7    0         0      37,036      `19_head_clock_slew.rst`
 ===  ========  ===================  ======  =========  ======  ========  =====  ==========  ===================================
 
 Run 1 is timed with fanout buffered and no wires. Runs 2 and 3 use ideal clocks and
@@ -65,3 +66,9 @@ passed.
 Run 18 rebuilt release 1.2 from ``2cc4046`` (route, ECO, final and SPEF equal to run 17's) and
 broke its final database down read-only; its figures are the metal ECO's own report. It also
 records release 1.3's fold (``1c6e020``, ``62d1997``), which has no layout.
+
+Run 19 rebuilt ``50896d3`` through the tree stage to find why its ``make signoff`` failed on
+slew at the clock gates' inputs, and built the fix ``e0b5e71`` (tree stage at four threads,
+then eight) through the ECO's first round; its figures are that round's own report on the route
+stage's extraction. It reached no finish stage and no ``signoff`` run.
+

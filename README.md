@@ -17,10 +17,23 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 Release 1.2 is the signed-off release (run 17). The head carries release 1.3's function:
 release 1.2's STATUS.busy in rtl/ and the testbench, with ID 0x50530003 (doc/plan.rst,
-Release 1.3). No layout has been built from the head yet, so every layout figure in this file
-is release 1.2's or release 1.1's, from the commits that build them (Earlier releases below).
-At the head, `signoff run signoff/plane_setup.toml --only lock,design,bench,mutants,coverage`
-and `--only faults` pass, and so do the project's benches (Release 1.3 below).
+Release 1.3). At the head, `signoff run signoff/plane_setup.toml --only
+lock,design,bench,mutants,coverage` and `--only faults` pass, and so do the project's benches
+(Release 1.3 below).
+
+`make signoff` at the head is **not shown to pass**. At `50896d3` it failed `electrical` on slew
+at lane 0's operand word gates' clock pins (0.3769 ns at SS against the cells' 0.32 ns) and on
+three more items. The tree stage's balancing had moved 56 of those gates onto one delay
+buffer's net, and no stage read the slew at a gate's or tree buffer's clock input. Since
+`e0b5e71` the tree stage splits slow tree nets and bounds the nets that the balancing joins,
+and the ECO splits a clock net whose gate or buffer inputs read over 150 ps (doc/plan.rst,
+Clock structure). Run 19 ([runs/19_head_clock_slew.rst](runs/19_head_clock_slew.rst)) built
+that fix through the ECO's first round: no gate or buffer clock input over 150 ps and no pin
+over 290 ps at the slow or fast corner on the route stage's extraction, setup +21.8 ps at SS
+and hold -2.7 ps at FF by the ECO's own report. It reached no finish stage, so `signoff`,
+`make checks`, `make clock-report` and `make check-views` have not run on the head's layout,
+and every sign-off figure in this file is still release 1.2's or release 1.1's, from the
+commits that build them (Earlier releases below).
 
 Release 1.2 is **signed off** (run 17, [runs/17_release_1_2.rst](runs/17_release_1_2.rst)).
 One `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean checkout (`33565e3`,
@@ -318,7 +331,7 @@ names run 18 ([runs/18_release_1_2_breakdown.rst](runs/18_release_1_2_breakdown.
 | Synthesis of the folded RTL | 88,129 cells (`signoff --only size`; release 1.2's patched synthesis 87,828, release 1.1's 88,243) | counted | given |
 | Power on the extraction (run 18) | release 1.2's final database with its SPEF: 25.022 mW at the workload (clock group 4.597), 3.029 mW at idle (clock group 2.531), 12.1%, against the placement estimates 24.361, 3.660, 2.573 mW and 10.6%; the script fails on a database without its SPEF (`make idle-power-no-extraction-damaged`) | both figures, failure on a missing extraction | met |
 | Breakdown of release 1.2's final database (run 18) | hold cells by stage and by path class with their arrivals, group means under three wire models, extracted wire values per layer, the level under each gate; standard-cell power by class (tree buffers 4.352 mW at the workload and 2.337 at idle, gates 0.235 and 0.184, register clock pins 3.599 and 0.391, hold cells 0.049 and 0.000, the rest 16.689 and 0.002, leakage 0.100 and 0.115) and each gate level's power | every class with its figure | met |
-| CI | rehearsals on a clean clone with an empty HOME passed: 36 min 12 s at `62d1997`, while the machine ran this record's eight-thread rebuild and its analyses (synthesis alone took 448 s against 189 s idle), and 31 min 2 s at `5404f14` beside the power breakdown; `b9e134e` adds only a make file and a script that CI parses but does not run | passes, about 20 minutes | passes; time over the aim on a loaded machine |
+| CI | rehearsals on a clean clone with an empty HOME passed: 36 min 12 s at `62d1997`, while the machine ran this record's eight-thread rebuild and its analyses (synthesis alone took 448 s against 189 s idle), and 31 min 2 s at `5404f14` beside the power breakdown; `b9e134e` adds only a make file and a script that CI parses but does not run; 29 min 25 s at `e0b5e71` beside an eight-thread route stage | passes, about 20 minutes | passes; time over the aim on a loaded machine |
 
 ## Open
 
@@ -333,10 +346,13 @@ rows, each with its figure. Known weaknesses:
 - `make idle-power` now fails on a placed database, which has no SPEF, so `make checks` before
   routing fails at idle power. The clocks are now propagated in the idle check, which the
   placement estimates of earlier runs left ideal.
-- No layout has been built from the head's RTL (release 1.3, step 1), so `make signoff` at the
-  head has not been run, and none of the layout figures here are release 1.3's. Step 2 (the
-  recovery of doc/plan.rst, Release 1.3) is not started: review rows H2 and H3 and the second
-  half of H1 (the folded tb/ locked) are open.
+- `make signoff` at the head has not been run to the end (Status above): run 19 stopped in the
+  ECO's second round, so sign-off's `electrical` items, and the three items beside slew at
+  `func` that failed at `50896d3`, are not shown passed, and none of the sign-off figures here
+  are release 1.3's. The build of run 19 ran the tree stage at four threads and the later
+  stages at eight; one build at one thread count was not made. Step 2 (the recovery of
+  doc/plan.rst, Release 1.3) is not started: review rows H2 and H3 and the second half of H1
+  (the folded tb/ locked) are open.
 - The testbench has two busy checks that release 1.1's RTL passes as well (the first STATUS
   read after `hresetn`, which both releases clear, and busy with a triangle head in staging,
   which catches the loss of the older terms).
