@@ -201,14 +201,17 @@ proc sweep_buffers {clock} {
     return $removed
 }
 
+# The timer's pin of a database pin
+proc iterm_pin {iterm} {
+    get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"
+}
+
 # Worst slew at a clock net's sinks, in the current estimate or extraction
 proc clock_sink_slew {net} {
     set worst 0.0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
-            -filter "name == [[$iterm getMTerm] getName]"]
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        set worst [expr {max($worst, [get_property [iterm_pin $iterm] slew_max])}]
     }
     return $worst
 }

@@ -795,7 +795,7 @@ foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] || ![regexp {^(ICG|BUF)} [[[$iterm getInst] getMaster] getName]]} continue
-        set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+        set pin [iterm_pin $iterm]
         set slew [get_property $pin slew_max]
         if {$slew > $worst_slew} {
             set worst_slew $slew

@@ -120,8 +120,7 @@ proc slow_tree_nets {limit} {
         set slews {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal] || ![regexp {^(ICG|BUF)} [[[$iterm getInst] getMaster] getName]]} continue
-            set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
-            set slew [get_property $pin slew_max]
+            set slew [get_property [iterm_pin $iterm] slew_max]
             if {$slew > $limit} { lappend slews $slew }
         }
         if {[llength $slews]} { lappend result [list $net [tcl::mathfunc::max {*}$slews] [llength $slews]] }
