@@ -26,6 +26,7 @@ Run  Commit    Stage reached        WNS     TNS        Hold    Overflow  DRC    
 17   098e473   release 1.2, PASS    +26.0   0          +8.9    0         0      37,036      `17_release_1_2.rst`
 18   2cc4046   rebuild, breakdown   +26.0   0          +8.9    0         0      37,036      `18_release_1_2_breakdown.rst`
 19   e0b5e71   ECO round 1 of 3     +21.8   0          -2.7    0         0      37,036      `19_head_clock_slew.rst`
+20   add2203   ECO round 1, final   +21.8   0          -2.7    0         0      37,036      `20_head_make_signoff.rst`
 ===  ========  ===================  ======  =========  ======  ========  =====  ==========  ===================================
 
 Run 1 is timed with fanout buffered and no wires. Runs 2 and 3 use ideal clocks and
@@ -72,3 +73,9 @@ slew at the clock gates' inputs, and built the fix ``e0b5e71`` (tree stage at fo
 then eight) through the ECO's first round; its figures are that round's own report on the route
 stage's extraction. It reached no finish stage and no ``signoff`` run.
 
+Run 20 is ``make signoff`` of ``add2203`` from an empty build folder at eight threads (and at
+four, stopped in the ECO's first round; both builds' databases are equal through the route
+stage). It reached the ECO's third round, with 22 router markers left by the second, and no
+finish stage. Its figures are those of its ECO round 1 database (equal to run 19's) taken
+through the finish stage by hand, on whose final database ``signoff --only electrical`` passed
+13 of 13 items.

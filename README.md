@@ -27,13 +27,17 @@ three more items. The tree stage's balancing had moved 56 of those gates onto on
 buffer's net, and no stage read the slew at a gate's or tree buffer's clock input. Since
 `e0b5e71` the tree stage splits slow tree nets and bounds the nets that the balancing joins,
 and the ECO splits a clock net whose gate or buffer inputs read over 150 ps (doc/plan.rst,
-Clock structure). Run 19 ([runs/19_head_clock_slew.rst](runs/19_head_clock_slew.rst)) built
-that fix through the ECO's first round: no gate or buffer clock input over 150 ps and no pin
-over 290 ps at the slow or fast corner on the route stage's extraction, setup +21.8 ps at SS
-and hold -2.7 ps at FF by the ECO's own report. It reached no finish stage, so `signoff`,
-`make checks`, `make clock-report` and `make check-views` have not run on the head's layout,
-and every sign-off figure in this file is still release 1.2's or release 1.1's, from the
-commits that build them (Earlier releases below).
+Clock structure). Run 20 ([runs/20_head_make_signoff.rst](runs/20_head_make_signoff.rst)) ran
+`make signoff` of `add2203` from an empty build folder at eight threads (and at four, whose
+databases were equal through the route stage). Its ECO's first round gave setup +21.8 ps at SS
+and hold -2.7 ps at FF, with no gate or buffer clock input over 150 ps; that database, taken
+through the finish stage by hand, passed `signoff --only electrical` 13 of 13 (slew in `func`
+and `shift` at SS, TT and FF, worst 0.2847 ns at SS). The ECO's second round then left 22
+router markers in one area that a full reroute did not clear, and the build was stopped in its
+third round, so no final database of the flow exists: the whole `signoff` run, `make checks`,
+`make clock-report` and `make check-views` have not run on the head's layout, and every
+sign-off figure in this file is still release 1.2's or release 1.1's, from the commits that
+build them (Earlier releases below).
 
 Release 1.2 is **signed off** (run 17, [runs/17_release_1_2.rst](runs/17_release_1_2.rst)).
 One `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean checkout (`33565e3`,
@@ -346,11 +350,15 @@ rows, each with its figure. Known weaknesses:
 - `make idle-power` now fails on a placed database, which has no SPEF, so `make checks` before
   routing fails at idle power. The clocks are now propagated in the idle check, which the
   placement estimates of earlier runs left ideal.
-- `make signoff` at the head has not been run to the end (Status above): run 19 stopped in the
-  ECO's second round, so sign-off's `electrical` items, and the three items beside slew at
-  `func` that failed at `50896d3`, are not shown passed, and none of the sign-off figures here
-  are release 1.3's. The build of run 19 ran the tree stage at four threads and the later
-  stages at eight; one build at one thread count was not made. Step 2 (the recovery of
+- `make signoff` at the head has not been run to the end (Status above): run 20 stopped in the
+  ECO's third round. Its second round split 2 clock nets and added 12 hold buffers, and its
+  route ended with 22 markers on M2 and M3, 18 of them between x = 49 and 67 um and y = 166 and 198 um,
+  after an incremental route, a retry without the marker nets' wires and a route of every
+  signal net alike, with 16 signal pins over 290 ps on its extraction; the cause is not traced.
+  Sign-off's `electrical` passed on the first round's database only, and none of the sign-off
+  figures here are release 1.3's. At eight threads the flow took about 5 h 20 min to the third
+  round (route stage 3,454 s and the ECO's two rounds 3,332 s and 7,817 s of detailed routing),
+  which leaves no room for the finish stage and `signoff` in one session. Step 2 (the recovery of
   doc/plan.rst, Release 1.3) is not started: review rows H2 and H3 and the second half of H1
   (the folded tb/ locked) are open.
 - The testbench has two busy checks that release 1.1's RTL passes as well (the first STATUS
