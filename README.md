@@ -33,7 +33,7 @@ databases were equal through the route stage). Its ECO's first round gave setup 
 and hold -2.7 ps at FF, with no gate or buffer clock input over 150 ps; that database, taken
 through the finish stage by hand, passed `signoff --only electrical` 13 of 13 (slew in `func`
 and `shift` at SS, TT and FF, worst 0.2847 ns at SS). The ECO's second round then left 22
-router markers in one area that a full reroute did not clear, and the build was stopped in its
+router markers, 18 of them in one area, that a full reroute did not clear, and the build was stopped in its
 third round, so no final database of the flow exists: the whole `signoff` run, `make checks`,
 `make clock-report` and `make check-views` have not run on the head's layout, and every
 sign-off figure in this file is still release 1.2's or release 1.1's, from the commits that
@@ -352,8 +352,8 @@ rows, each with its figure. Known weaknesses:
   placement estimates of earlier runs left ideal.
 - `make signoff` at the head has not been run to the end (Status above): run 20 stopped in the
   ECO's third round. Its second round split 2 clock nets and added 12 hold buffers, and its
-  route ended with 22 markers on M2 and M3, 18 of them between x = 49 and 67 um and y = 166 and 198 um,
-  after an incremental route, a retry without the marker nets' wires and a route of every
+  route ended with 22 markers on M2 and M3, 18 of them between x = 49 and 67 um and y = 166
+  and 198 um, after an incremental route, a retry without the marker nets' wires and a route of every
   signal net alike, with 16 signal pins over 290 ps on its extraction; the cause is not traced.
   Sign-off's `electrical` passed on the first round's database only, and none of the sign-off
   figures here are release 1.3's. At eight threads the flow took about 5 h 20 min to the third
